@@ -61,16 +61,16 @@ Bits       Size  Field
 [95:64]    32    configuration write data (``CFG_WR`` only)
 =========  ====  ============================================================
 
-======  =========  ==========================================================
-Code    Opcode     Meaning
-======  =========  ==========================================================
-0       ``RD``     read the line
-1       ``WR``     full-line write
-2       ``INV``    invalidate the line
-3       ``CFG_WR`` write a configuration register
-4       ``CFG_RD`` read a configuration register
-5-15               reserved, answered with the error flag and no other effect
-======  =========  ==========================================================
+======  ==========  ==========================================================
+Code    Opcode      Meaning
+======  ==========  ==========================================================
+0       ``RD``      read the line
+1       ``WR``      full-line write
+2       ``INV``     invalidate the line
+3       ``CFG_WR``  write a configuration register
+4       ``CFG_RD``  read a configuration register
+5-15                reserved, answered with the error flag and no other effect
+======  ==========  ==========================================================
 
 Fields that an opcode does not use are ignored.
 
@@ -234,7 +234,9 @@ they were, and the skipped-sample count adds one. A taken sample does this:
   recency 11, gets the partial tag with recency 0, and every other valid slot adds one
   to its recency. No counter changes.
 
-Writing a partition's sample offset empties all 32 of its shadow entries.
+Writing a partition's sample offset empties all 32 of its shadow entries. A shadow entry
+whose parity check fails when it is read is treated as empty; the bench cannot make such
+an entry, since ``ERR_INJECT`` reaches only the tag words.
 
 Epochs and the allocator
 ------------------------
@@ -273,25 +275,26 @@ finished first and no later one has started. A write of a read-only or unknown a
 or of an illegal value, changes nothing and answers with the error flag. A read of an
 unknown address answers with the error flag and data 0.
 
-=============  ========  ==========  =========================================================
-Address        Name      Access      Content
-=============  ========  ==========  =========================================================
-0x00           EPOCH_LEN    RW       epoch length in cycles; values below 4,096 are refused
-0x01           EPOCH_COUNT  RO       epoch ends since reset, wrapping at 2^32
-0x02           QUOTA_GEN    RO       quota installs since reset, wrapping at 2^32
-0x03           DROP_COUNT   RO       dropped age updates since reset, saturating at 2^32-1
-0x04           SKIP_COUNT   RO       skipped samples since reset, saturating at 2^32-1
-0x05           ERR_INJECT   RW       bit 0: the next fill writes its new word with the parity
-                                     bit inverted; cleared by that fill
-0x08 + p       OFFSET[p]    RW       bits [5:0]: sample offset of partition p
-0x10 + p       FIXED[p]     RW       bit 4 enable, bits [3:0] fixed quota of partition p
-0x18 + p       QUOTA[p]     RO       bits [3:0]: active quota of partition p
-0x80 + 16p+r   HITS[p][r]   RO       bits [15:0]: hit counter (p, r), r from 0 to 11
-=============  ========  ==========  =========================================================
+=============  ===========  ======  ==========================================================
+Address        Name         Access  Content
+=============  ===========  ======  ==========================================================
+0x00           EPOCH_LEN    RW      epoch length in cycles; values below 4,096 are refused
+0x01           EPOCH_COUNT  RO      epoch ends since reset, wrapping at 2^32
+0x02           QUOTA_GEN    RO      quota installs since reset, wrapping at 2^32
+0x03           DROP_COUNT   RO      dropped age updates since reset, saturating at 2^32-1
+0x04           SKIP_COUNT   RO      skipped samples since reset, saturating at 2^32-1
+0x05           ERR_INJECT   RW      bit 0: the next fill writes its new word with the parity
+                                    bit inverted; cleared by that fill
+0x08 + p       OFFSET[p]    RW      bits [5:0]: sample offset of partition p
+0x10 + p       FIXED[p]     RW      bit 4 enable, bits [3:0] fixed quota of partition p
+0x18 + p       QUOTA[p]     RO      bits [3:0]: active quota of partition p
+0x80 + 16p+r   HITS[p][r]   RO      bits [15:0]: hit counter (p, r), r from 0 to 11
+=============  ===========  ======  ==========================================================
 
 A ``FIXED`` write is refused when its value is above 12, or when the sum of the enabled
-fixed quotas would exceed 12. An accepted ``FIXED`` write changes the active quotas only
-at the next install, as described under epochs. Reads return zeros in unused bits.
+fixed quotas would exceed 12. An accepted ``FIXED`` write is latched at the next epoch end
+and so changes the active quotas only at the install of that epoch's allocator run. A
+write made while a run is going on misses that run. Reads return zeros in unused bits.
 
 Where requests meet
 -------------------

@@ -1,0 +1,187 @@
+Giglio-LLC design review
+========================
+
+Before any design work the plan was reviewed by reviewers who had only the requirements
+and the plan. Each hunted one kind of failure across the whole design (ordinary
+operation, then limits, errors and mode changes, then the budgets). They worked concrete
+cases through the plan step by step, recomputed its budgets, and reported only faults
+that they could show with a failing case. Rows 1 to 13 are that review's findings, and
+the plan was fixed for each. Rows 14 to 18 are cases found later by a
+second reading of the plan and the requirements, in which nothing was run.
+
+Every fix below is part of the Giglio-LLC specification. A test named in the last column
+is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record
+that checks a layout finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 34 14
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - 1
+     - ``RD X`` hits way 4 and buffers its age update while other-set lookups keep
+       macro 4 busy. ``WR X`` then writes state M into way 4, and the buffered word
+       drains later and writes state E back, so the dirty line is evicted without
+       ``FILL_EVICT`` (or, after ``INV X``, the line comes back valid).
+     - serious
+     - Any write to a set and way retires that way's pending entries for that set whose
+       update its word already includes, and a state write from a hit carries age 0.
+     - ``ordering``, the pipeline model
+   * - 2
+     - A miss that takes way 7 drops a pending age update of way 3 in the same set, so
+       the line in way 3 ages and is evicted where the model keeps it. A lookup held
+       behind a fill can also make an entry newer than the fill, which drains first and
+       is then overwritten.
+     - serious
+     - A write retires only entries of the ways it writes, and only those its word
+       includes. An entry made after a pending write's word was formed drains after that
+       write.
+     - ``ordering``, the pipeline model
+   * - 3
+     - A ``CFG_RD`` of the drop count right behind an ``RD`` that drops its age update
+       reads at IS before the ``RD`` reaches RC, and returns one less than the
+       request-order value. A counter read behind a sampled hit, and a fixed-quota write
+       or a quota install behind a miss, fail the same way.
+     - serious
+     - Configuration requests are held at IS until every earlier request has passed V2.
+       The epoch end and the quota install are ordered by the epoch and generation bits
+       of each response (see row 17).
+     - ``ordering``, ``monitor``
+   * - 4
+     - Two lookups to one set arrive one clock apart on an idle block. Holding the second
+       until the first has passed V2 puts its bank command 10 to 11 clocks after its
+       arrival, past the bound of 8.
+     - serious
+     - The second lookup is held one clock only, and the first one's V2 result is
+       forwarded into its V1 input, with a same-line compare. A request on an empty queue
+       issues ahead of waiting fills unless the fill buffer is full.
+     - ``sameset`` (``FIGURE bank_latency_clk``)
+   * - 5
+     - Partition p's sample offset changes from 5 to 9. Clearing its 32 entries in the
+       single-port macro takes 32 slots, so p's next sample to set {3, 9}, with a tag
+       recorded for {3, 5}, counts a stale shadow hit. A pending write-back can also
+       restore an old entry after the clear.
+     - serious
+     - One valid flop per shadow entry (256 flops), so the write empties p's 32 entries
+       in one clock, and p's pending write-backs are dropped.
+     - ``monitor``
+   * - 6
+     - Partition p has quota 0, owns no line in the set, and way 5 is invalid. The
+       quota-0 rule, the invalid-way rule and the quota rules give three different
+       outcomes, since their order was not stated.
+     - minor
+     - The rules are ordered: quota 0 with no own line, then an invalid way, then the
+       quota rules.
+     - ``quota``
+   * - 7
+     - Four samples by one partition to four sampled sets arrive one per clock. The hold
+       looked only at the write-back buffer's current fill, so the third and fourth
+       write-backs are lost while their counter increments stand.
+     - serious
+     - The buffer's room is counted together with the samples in flight. Since row 16,
+       a sample that finds no room is skipped and flagged rather than held.
+     - ``monitor``, the pipeline model
+   * - 8
+     - A reset of the bus domain for its minimum of 8 ``bus_clk`` cycles in mid-stream
+       zeroes 8 to 10 words in each direction, and the bus has no handshake that could
+       tell the sender.
+     - serious
+     - The bus registers have no reset and no reset port. They pass the fabric's own
+       idle word while the fabric is in reset.
+     - ``bus``
+   * - 9
+     - ``rst_n`` alone in mid-traffic clears the slice's response credits while the mesh
+       stop, not reset and with empty buffers, has none to return, so the first response
+       waits forever. The mesh stop also keeps its unspent request credits and then gets
+       16 more. With a shared reset, a credit returned one clock before the slice leaves
+       reset is lost.
+     - serious
+     - ``rst_n`` resets both ends of both links, and the mesh stop returns its response
+       credits only after the slice's first ``req_credit`` pulse.
+     - ``reset``, the link model
+   * - 10
+     - The macro row has 2,603 M6 tracks. The macros' power stripes (every 0.384 um) and
+       the channel rails (every 0.27 um) need M6 landings on two pitches, which leaves
+       only 906 to 992 tracks straight across the row for 1,152 bus bits.
+     - serious
+     - A bit may change track inside each channel, and over a macro needs only a track
+       clear of that macro's own stacks, which are few and aligned in every column. The
+       pin order is written from the free-track count, and bits that do not fit run over
+       the north band.
+     - runs: bus-track count after global route of the bus nets
+   * - 11
+     - 523 nets leave the monitor macro's edge, and a 10 um channel has 485 M3 and M5
+       tracks before the power stacks, clock and hold buffers take theirs.
+     - serious
+     - The monitor channel is 20 um wide and holds the monitor's registers, compare and
+       move-to-front logic, so only the sampled result goes north.
+     - runs: congestion at the monitor channel
+   * - 12
+     - With the derated clock to output and setup of RVT scan flops (about 160 ps) and
+       the clock-path derate on about 250 ps of unshared tree (about 35 ps), a stage has
+       about 880 ps, not 980 ps. IS also carries about 200 ps of wire to the far channel
+       bottoms. Getting 980 ps back needs SLVT flops, 17 to 21% of the cells against the
+       limit of 28%.
+     - serious
+     - The budget is 880 ps per stage with RVT or LVT flops, and the same-set compare is
+       made at RX against the sets in flight.
+     - runs: placed timing at SS from RX to the far address registers and from RC to V1
+   * - 13
+     - The flop estimate is about 1,800 short. The named structures add up to 8,389
+       flops, and holding the 12 read words to V2 for aging, the queues and the
+       configuration add about 1,900 more.
+     - minor
+     - The budgets use about 10,300 flops and 8,700 um2 of cells, and the outline is
+       sized from the first synthesis.
+     - runs: first synthesis flop count
+   * - 14
+     - ``RD X`` misses and sends a ``FILL`` to way w. Two clocks later a second ``RD X``
+       hits way w, and its ``READ`` reaches the bank before the memory data of the fill,
+       so the bank returns the old line's data. A later fill that evicts the line can
+       overtake the first one in the same way.
+     - serious
+     - The data bank holds a command to a set and way until the earlier ``FILL`` there has
+       its data, matched by ``bank_txn``, and keeps taking commands for other ways. The
+       block does not wait, which would cost throughput and the latency bound.
+     - ``bankorder``
+   * - 15
+     - Parity is checked at RC, but nothing says what a bad word does. A lookup can hit
+       on a corrupted tag, or take the bad way as its victim and rewrite it with good
+       parity, and the testbench cannot predict the response or the bank command.
+     - serious
+     - A parity error in any way read gives an error response with no hit, allocation,
+       tag write or bank command. ``ERR_INJECT`` makes the next fill write a bad word, so
+       the case can be tested.
+     - ``parity``
+   * - 16
+     - A partition streams through its own sampled sets (a stride of 64 sets), so every
+       lookup is a sample that needs a read and a write-back of the monitor macro. The
+       hold of row 7 then stops every other lookup, which halves the stream, below 0.72
+       lookups per clock, and pushes lookups past the 8-clock bound.
+     - serious
+     - The monitor never holds a lookup. A sample without write-back room is skipped,
+       flagged in its response and counted.
+     - ``monitor``
+   * - 17
+     - Ordered like configuration requests, every epoch end and quota install drains the
+       pipeline at IS. A lookup that arrives on an empty queue at that moment waits for
+       the earlier requests to pass V2, and its bank command leaves up to 11 clocks after
+       its arrival.
+     - serious
+     - Neither stops issue. The epoch end takes effect at the monitor's update point and
+       the install at the victim search (V1), and the epoch and generation bits of each
+       response give the order.
+     - ``quota``, ``workload``
+   * - 18
+     - The allocator run starts from the fixed quotas that stand at the epoch end. A
+       ``FIXED`` write during the run changes the fixed sum under it, so the install can
+       hand out more than 12 ways or give ways to a partition that is now fixed, and the
+       model cannot tell which settings were used.
+     - serious
+     - The fixed settings are latched at each epoch end, and a ``FIXED`` write reaches
+       the active quotas only through a later install.
+     - ``quota``

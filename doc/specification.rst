@@ -1,0 +1,607 @@
+Giglio-LLC specification
+========================
+
+Giglio-LLC is the tag pipeline of one 1.5 MB slice of the server processor's last-level
+cache, one of 32 slices. It looks up 2,048 sets by 12 ways (64-byte lines), keeps each
+line's coherence state, owner partition and age, picks victims under per-partition way
+quotas, and runs the utility monitor and allocator that set those quotas. The data
+arrays are a separate neighbor block on the south side. Two 576-bit I/O bus registers
+cross the block from west to east on their own clock and have no other connection to it.
+
+The block is one flat level on ASAP7, closed at 900 MHz at SS, 0.63 V, 100 C under the
+ten-year, always-on grade. It has about 50,000 placed cells and 13 SRAM macros. Every
+port, flit, register and ordering rule is fixed in "Giglio-LLC interface", which this
+page does not repeat. Here we explain how the block meets that contract and why it is
+laid out and clocked as it is.
+
+Structure
+---------
+
+A request flit from the mesh stop is registered at the north edge and waits in the
+request queue, or goes straight to issue when the queue is empty. Issue sends one tag
+operation per clock down to the 12 tag macros, which stand in one row across the block.
+Each way has a slice of logic in the channel beside its macro. The slice compares its
+own tag and sends only a short summary north, where the victim search picks the way. The
+response goes back to the mesh stop from the north band, and the bank command leaves
+from the south band toward the data arrays.
+
+=====================  ==================  ============================================
+Unit                   Place               Work
+=====================  ==================  ============================================
+request port, queue    north band          flit register, 16-entry queue, credits
+issue                  north band          slot choice, hazard checks, config drain
+way slice (12)         way channels        address and write registers, read register,
+                                           forwarding, tag compare, parity, age buffer
+victim search          north band          counts, quota compare, oldest candidate
+response               north band          response queue and credit counter
+bank command           south band          command queue and port register
+utility monitor        monitor channel     shadow read, partial-tag compare,
+                                           move-to-front, write-back buffer
+counters, allocator    north band          hit counters, snapshot, lookahead allocator
+configuration          north band          registers of the interface
+bus registers          bus column          one register per direction on ``bus_clk``
+=====================  ==================  ============================================
+
+Memories
+~~~~~~~~
+
+==================  =====  ==========================================  ==============
+Macro               Count  Word                                        Size (um)
+==================  =====  ==========================================  ==============
+fakeram7_2048x39    12     one way: tag 30, state 3, owner 3, age 2,   20.33 x 166.6
+                           parity 1
+fakeram7_256x256    1      one shadow entry {partition, set[10:6]}:    33.25 x 84.0
+                           12 slots of partial tag 16, recency 4,
+                           valid 1, and 4 parity bits
+==================  =====  ==========================================  ==============
+
+The kit's macros have typical timing views only (218 ps clock to output, 50 ps setup and
+hold) and no write mask, so every write is a whole word that the pipeline has just read.
+All pins are on one long edge on M4. In the orientation we use, read data is at the top,
+write data in the middle, and address, enables and clock at the bottom. Each macro sits
+behind a wrapper (``tag_sram``, ``umon_sram``), as do the clock gates (``clock_gate``)
+and the reset synchronizer (``sync_2ff``).
+
+Normal operation
+----------------
+
+Pipeline
+~~~~~~~~
+
+One tag operation enters the pipeline per clock. A slot is a lookup (a read of all 12
+ways), a write (a fill, or a state write of a ``WR`` or ``INV`` hit) or idle.
+
+====  =====  ==============================  ==========================================
+Edge  Stage  Place                           Work
+====  =====  ==============================  ==========================================
+1     RX     north band                      flit registered at the port, same-set
+                                             compare against the sets in flight
+2     IS     north band to channel bottoms   queue bypass or head, hazard check, slot
+                                             choice, address and enables registered
+                                             beside each macro
+3     RAM    macros                          read of all 12 ways
+4     RC     channel tops                    read word registered with forwarding, tag
+                                             compare, parity, per-way summary
+5     V1     north band                      per-partition counts, quota compare,
+                                             candidate mask
+6     V2     north band                      oldest candidate, victim way, fill words
+7     BK     south band                      bank command registered at the port
+====  =====  ==============================  ==========================================
+
+A flit on ``req_flit`` in cycle 0 thus has its bank command on the port in cycle 7, one
+clock inside the specification's bound of 8. The summary that each way slice sends north
+is its valid, hit, owner, age, state and parity-error bits, about ten bits a way. So
+about 120 wires reach the victim search instead of the 468 read bits, and the read words
+never cross the block.
+
+==================================================  ======
+Lookup that finds the request queue empty           Clocks
+==================================================  ======
+no hazard                                           7
+same set as the lookup issued in the cycle before   8
+a full fill buffer takes its slot                   8
+both of the above                                   8
+==================================================  ======
+
+The last row holds because the clock of a same-set hold is an empty slot, and a waiting
+fill takes it. A lookup gives up at most one slot to fills, and the hold counts as that
+slot. The table assumes ``bank_ready`` high, response credits in hand and no
+configuration request in flight.
+
+Throughput follows from the slots. Hit-age writes never take a slot (see below), so a
+stream with one fill per three lookups needs four slots for three lookups and reaches 3
+/ 4 = 0.75 lookups per clock. The specification asks for 0.72. An aging step writes all
+12 ways in one slot, since each way has its own macro.
+
+Replacement
+~~~~~~~~~~~
+
+On a miss the victim search applies the rules of "Giglio-LLC interface, Tag state and
+replacement" in their order. In short, a partition with quota 0 that owns nothing in the
+set does not allocate. Otherwise an invalid way is taken first. A partition under its
+quota takes the oldest line of a partition over its quota (or the set's oldest line if
+none is over), and a partition at or over its quota replaces its own oldest line. Ages
+follow SRRIP with 2-bit ages. A hit sets age 0, a new line starts at 2, and a victim
+younger than 3 ages the rest of the set by the difference.
+
+V1 does the heavy part. It matches owners over 12 ways, counts each partition's ways,
+compares the counts with the quotas and forms the candidate mask. This is the widest
+cone in the block, and it gets the first share of the SLVT budget. V2 picks the oldest
+candidate and forms the words of the fill, which are one new word, or 12 when the fill
+ages the set.
+
+Hit-age writes
+~~~~~~~~~~~~~~
+
+A hit that changes only the age (an ``RD`` hit, or a ``WR`` hit on a line already in M)
+does not take a slot. Its new word goes into a buffer of 4 pending writes in the way's
+slice and is written when that macro is idle, which is an idle slot or a write to
+another way. Later lookups see pending entries through forwarding in the slice. This is
+what keeps the pipeline at one lookup per clock under a stream of hits.
+
+A state change on a hit (``WR`` on a line not yet in M, ``INV``) is a real write slot,
+and its word carries age 0.
+
+Utility monitor
+~~~~~~~~~~~~~~~
+
+Set s is sampled for partition p when s[5:0] equals p's sample offset, so each partition
+has 32 sampled sets and the monitor holds 8 x 32 = 256 shadow entries, one macro word
+each. On a sample, the monitor channel reads the entry, finds the partial tag and its
+recency r, moves the tag to the front and writes the entry back. Only the result
+(partition, recency, hit) goes north, where hit counter (p, r) adds one. The counters
+are 8 x 12 flops of 16 bits. A sample needs two macro accesses, a read and a write-back,
+so the channel keeps a two-entry write-back buffer with forwarding, which drains in
+clocks with no sampled read. Each shadow entry also has a valid flop beside the macro
+(256 flops), so a partition's 32 entries can be emptied in one clock. The exact update
+rule is in "Giglio-LLC interface, Utility monitor".
+
+Allocator
+~~~~~~~~~
+
+At each epoch end the counters are copied to a snapshot and halved, and the allocator
+starts. It runs the lookahead algorithm of "Giglio-LLC interface, Epochs and the
+allocator" sequentially, one cross-multiplied compare (g x k' against g' x k) per clock,
+so it needs no divider. A round takes at most 8 partitions x 12 values of k = 96
+compares, and there are at most 12 rounds, which is 1,152 compares and about 1,300
+clocks with each round's overhead. The shortest epoch is 4,096 clocks, so a run always
+ends before the next epoch end. The new quotas are installed together when the run ends.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CFG_WR`` and ``CFG_RD`` are held at IS until every earlier request has passed V2, and
+then take effect in request order. The drain costs at most a few clocks and
+configuration is rare, so the latency bound is stated without it.
+
+Special cases
+-------------
+
+Same-set lookups
+~~~~~~~~~~~~~~~~
+
+A lookup directly behind one to the same set is held one clock at IS. The earlier
+lookup's V2 result (victim way, its new word, an aging step, a hit's age and state) is
+then forwarded into the later one's V1 input, and a same-line compare lets the later one
+hit the line that the earlier one installs. Without the hold, the later lookup would
+reach V1 in the clock in which the earlier one is still at V2, and the earlier result
+would have to pass both stages in one cycle. Lookups further apart need no hold, because
+writes that are decided but not yet in the macros are forwarded into RC. So back-to-back
+misses to one set see each other's victims, and the second one still meets the bound
+with 8 clocks.
+
+The same-set compare is made at RX against the sets in flight, not at IS, because IS
+already spends about 200 ps on the wire to the far channel bottoms (see Timing budget).
+
+Age buffer rules
+~~~~~~~~~~~~~~~~
+
+A pending age entry must never undo a later write. Any write to a set and way, a fill or
+a state write, retires that way's pending entries for that set whose update its word
+already includes. An entry made after a pending write's word was formed drains only
+after that write. For example, ``RD X`` hits way 4 and buffers age 0 while other-set
+lookups keep macro 4 busy. ``WR X`` then writes state M with age 0 into way 4 and
+retires the entry, so the old state E never comes back.
+
+A hit that finds its way's buffer full loses its age update. The response carries the
+age-update-dropped flag and the drop count adds one, so the reference model stays exact.
+
+Fills
+~~~~~
+
+Misses wait in a small fill buffer, with forwarding, and take slots that no lookup
+wants. A request that finds the queue empty issues ahead of waiting fills unless the
+fill buffer is full, and then gives up one slot, as in the latency table.
+
+Bank ordering against fill data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``FILL`` makes the way the new line's at once, but its memory data arrives at the bank
+later. A ``READ`` of that line two clocks afterwards, or a later fill that evicts it,
+can reach the bank first. The data bank holds any command to a set and way until the
+earlier ``FILL`` or ``FILL_EVICT`` there has its data, matched by ``bank_txn``, and
+keeps taking commands for other sets and ways meanwhile. The block does not wait for
+fill data. Waiting here would cost throughput and break the latency bound for every hit
+after a miss. The rule is part of the contract in "Giglio-LLC interface, Bank command".
+
+Tag parity errors
+~~~~~~~~~~~~~~~~~
+
+A parity error in any of the 12 ways read makes the request an error. The response has
+the error flag and no hit, nothing is allocated, no tag word is written, no age update
+is buffered and no bank command is sent. The bad word is never rewritten by such a
+request, so every later lookup of that set is an error too, until a reset. The outcome
+does not depend on which way holds the bad word, so the testbench can predict it
+exactly. The ``ERR_INJECT`` register makes the next fill write its word with the parity
+bit inverted, so the testbench can create the case.
+
+Monitor write-back room
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The monitor never holds a lookup. At issue the write-back buffer's room is counted
+together with the samples already in flight, and a sample that would find no room is
+skipped. Its response carries the sample-skipped flag, the skipped-sample count adds
+one, and the monitor and counters are left as they were. A stream of one partition
+through its own sampled sets (a stride of 64 sets) makes every lookup a sample. Holding
+lookups for the monitor would halve such a stream, while skipping loses only statistics.
+
+A sample-offset write empties the partition's 32 shadow entries by clearing their valid
+flops in one clock, and drops that partition's pending write-backs, so a stale entry can
+neither count a hit nor be written back.
+
+Epoch end and quota install
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Neither stops issue. The epoch end takes effect at the monitor's update point, the stage
+where the hit counters are incremented. A sample that passes it before the epoch end is
+in the snapshot, and a later one is not. The quota install takes effect at the victim
+search (V1), and every lookup uses the quotas that stood when it passed V1. Responses
+carry the epoch bit and the quota generation bit as they stood at those two points, so
+the reference model knows the order without the pipeline draining. Draining for these
+events would put a lookup that arrives at the wrong moment past the 8-clock bound.
+
+Fixed quotas
+~~~~~~~~~~~~
+
+The fixed-quota settings are latched at each epoch end, and the allocator run that
+follows uses only the latched copy. A ``FIXED`` write that arrives during a run leaves
+that run alone. It is latched at the next epoch end and reaches the active quotas with
+the install that ends that epoch's run. A run therefore always works from one consistent
+set of fixed quotas, and the reference model knows which set by the epoch bit.
+
+Stalls
+~~~~~~
+
+Issue stops when the response queue and the bank command queue lack room for everything
+in flight, so a low ``bank_ready`` or a lack of response credits never drops a result.
+``bank_ready`` is used in the south band only. Issue sees the queue's room one clock
+later, and the count of operations in flight allows for that clock.
+
+Reset
+~~~~~
+
+Only the main domain has a reset. ``rst_n`` is synchronized by two ``clk`` flops, so the
+raw reset reaches only the synchronizer, and every other flop resets synchronously.
+``rst_n`` must stay low for at least 16 ``clk`` cycles. The synchronizer adds two to
+three cycles at each end, so the internal reset is asserted for at least 15 cycles. One
+edge of it would clear every flop, so the margin is wide. A reset in mid-traffic
+abandons every request in flight, and ``rst_n`` resets the mesh stop's end of both links
+as well. A credit cannot be lost across the reset, because the mesh stop returns no
+response credit until it has seen the first ``req_credit`` pulse, and that pulse comes
+only after the 2,048-cycle initialization. Initialization writes every set invalid in
+all 12 ways and clears the shadow valid flops, then returns the request credits.
+
+The bus registers have no reset. A reset of the main domain alone never touches the bus,
+and while the fabric is in reset it drives its own idle word, which passes like any
+other. The two domains share no signal. The states after reset are listed in "Giglio-LLC
+interface, Reset and initialization".
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 3:2 with its long edges north and south. It is sized from
+the first full-size synthesis at 53% utilization (cells, taps and macros over the core)
+and then fixed. With C the cell area, T the tap area and M the macro area,
+
+    core area A = (C + T + M) / 0.53,  width W = sqrt(1.5 A),  height H = A / W
+
+each rounded up to whole sites and rows. The macros give
+
+    M = 12 x 20.33 x 166.6 + 33.25 x 84.0 = 40,644 + 2,793 = 43,437 um2
+
+With the estimate of 8,700 um2 for cells (taps, at 0.03 um2 each, add a few hundred and
+are inside the estimate's error), A = 52,137 / 0.53 = 98,400 um2, so the core is about
+384 x 256 um. The macro row needs 373.3 um across (next table), so the width cannot fall
+below that. This floor binds only if C + T comes out under about 5,800 um2, and the
+height then shrinks instead of the width.
+
+Macro row
+~~~~~~~~~
+
+The 12 tag macros form one row. They stand in facing pairs, mirrored (orientations S and
+FS), so that each pair's pins face one shared channel and the read-data pins are at the
+top, toward the north band. The monitor macro stands at the east end of the row,
+top-aligned, with its pins facing west into its own channel. The bus registers and the
+``bus_clk`` tree sit in a column at the centre of the tag row, between ways 5 and 6.
+
+==========================  =====
+Across the row              um
+==========================  =====
+12 tag macros               244.0
+monitor macro               33.3
+6 way channels x 10         60.0
+monitor channel             20.0
+bus column                  10.0
+west and east edge strips   6.0
+Total                       373.3
+==========================  =====
+
+Against the 384 um core this leaves about 11 um in hand.
+
+A way channel is 10 um wide. Its two macros have 92 signal pins each (39 read, 39 write,
+11 address, two enables and the clock), and the channel has 277 M3 and 208 M5 tracks,
+485 in all, before the power stacks take theirs. It holds both ways' slices. The address
+and enable registers are at the bottom beside those pins, write data in the middle, and
+the read registers, compare and age buffer at the top.
+
+The monitor channel is 20 um wide because the monitor macro has 523 signal nets (256
+read, 256 write, 8 address, two enables and the clock). A 10 um channel has only 485
+vertical tracks, while 20 um gives 971. The channel holds the monitor's read and
+write-back registers, the partial-tag compare and the move-to-front logic, so those nets
+stay in it and only the sampled result goes north. The 82.6 um of rows below the monitor
+macro are free for cells.
+
+The bus column, 10 um wide and 166.6 um tall, holds the 1,152 bus flops (about 420 um2
+as SDFHx1) and the repeaters around them. The two edge strips of 3 um hold the port
+buffers of the bus pins.
+
+The rows of the way channels, the bus column and the edge strips are 10 um long or less,
+shorter than the 14 um that the stock tap command needs beside a macro, so the floorplan
+script places their taps itself. Every cell must have a tap within 30 um along both of
+its wells.
+
+Bands
+~~~~~
+
+The macro row takes 166.6 um of the 256 um height, which leaves 89.4 um. The south band
+is 12 um. It holds the bank command queue and port and carries the clock's south trunk.
+That is far more area than the queue needs, but the bank pins and the trunk need a
+full-width band under the row. The north band has the remaining 77 um, a little less
+once the macros' keep-out is taken off. It holds the mesh ports, request queue, issue,
+victim search, response, configuration, the monitor's north part, the counters and the
+allocator.
+
+The cells fill the rows outside the macros at a low density. The core has 98,400 -
+43,437 = 55,000 um2 outside the macros for 8,700 um2 of cells, about 16%, which leaves
+room for the repeaters, hold buffers and clock tree that the grade asks for.
+
+Pins
+~~~~
+
+The mesh links, the clocks, ``rst_n`` and the scan pins are on the north edge, ``clk``
+at its centre and ``bus_clk`` above the bus column. The bank link is on the south edge,
+toward the arrays. The bus pins are on the west and east edges, 1,152 on each. The sides
+are fixed in "Giglio-LLC interface, Ports".
+
+Bus tracks
+~~~~~~~~~~
+
+Each bus bit runs from its west pin to its east pin on M6 over the macro row, with
+repeaters only in the channels, the bus column and the edge strips. The row has 166.6 /
+0.064 = 2,603 M6 tracks, and the bus needs 1,152 of them, 44%. The channel rails need a
+via stack in every row, so their M6 landings block every straight track somewhere. A bit
+therefore may change track inside each channel, and over a macro it needs only a track
+clear of that macro's own power stacks. Those stacks are few and stand on the same
+tracks in every column. The pin-order file is written from the count of free tracks,
+gives every bit's track on both edges, and is shared by both neighbors. Bits that do not
+fit run over the north band.
+
+Power grid
+----------
+
+Cells have M1 and M2 rails. Straps are on M8 (horizontal) and M9 (vertical) only, and
+the block's supply pins are its M9 straps. Via stacks join the M9 straps to the rails
+and to the macros' M4 power pins.
+
+The limit is a static drop of 2% per rail. The sign-off command judges it at the typical
+corner's power and supply (0.70 V), which allows 14 mV. We set the strap pitch for 2% of
+the slow corner's 0.63 V, 12.6 mV, so the limit holds at either supply. The macros are
+counted at 1.5 mW for each tag macro and 3 mW for the monitor macro, 21 mW in all (about
+2.1 mA and 4.3 mA each at 0.70 V). The cells' share comes from the workload run of the
+testbench. The block is one flat level, so the whole 2% is its own.
+
+Clocks
+------
+
+``clk`` enters at the north edge centre. Its trunk runs on M6 along the north and south
+bands and on M7 down the way channels, the monitor channel and the bus column, and only
+the last buffer level's nets use lower layers. The M7 trunks reach the macro clock pins
+and the address registers at the channel bottoms as well as the read registers at the
+top. Skew is 80 ps at most over every ``clk`` sink, the 13 SRAM clock pins included,
+because the macros launch the RAM-to-RC paths and capture the IS paths. Insertion delay
+is 350 ps at most at each corner, of which we expect about 250 ps to be unshared between
+any two flops.
+
+``bus_clk`` enters at the north edge above the bus column and stays in that column,
+where all its 1,152 flops are.
+
+Clock gates use the kit's ``ICG`` cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``.
+
+Grade and constraints
+---------------------
+
+A script reads the installed kit and writes the grade. Each value is the tighter of the
+kit's and the grade's, and the grade only ever tightens the kit.
+
+=====================  ===========================  ======================================
+Item                   Value                        Why it weighs
+=====================  ===========================  ======================================
+cell derate            1.05 x 1.04 late, 0.95       costs about 10 ps of flop delay and
+                       early, both corners          35 ps on the clock path per stage,
+                                                    and since the aging part is late it
+                                                    weighs on hold at the fast corner too
+SRAM derate            1.10 x 1.04 late, 0.90       the views are typical only, so the
+                       early                        macros' 218 ps becomes 249 ps
+net derate             1.05 late, 0.95 early        long wires (IS, bus, RC to V1)
+clock transition       60 ps                        more and smaller buffer levels inside
+                                                    the 350 ps insertion
+data transition        120 ps                       long wires need repeaters, and a
+                                                    macro output may drive at most about
+                                                    250 fF (the kit's 227 ps at 500 fF)
+trunk layers           M6 and M7                    the bus holds 44% of the M6 tracks
+                                                    over the row, so clock trunks there
+                                                    run on M7 down the channels
+=====================  ===========================  ======================================
+
+The kit's Liberty allows 320 ps of transition, so both transition values come from the
+grade. Constraints are one SDC for each mode (``func``, ``shift``), arranged by clock
+and interface. Setup uncertainty is 33 ps and hold uncertainty 8 ps. Port delays are 445
+ps for the mesh links, 390 ps for the data-bank link and 625 ps for the bus against
+``bus_clk``, with minimum delays of 0. The sign-off command counts port budgets from the
+mean clock arrival at the registers, so insertion delay does not come out of them. In
+``shift`` both clocks run at 10 ns and every port gets 40% of the period, as the mesh
+links have in ``func``. ``rst_n`` is an asynchronous input with ``set_max_delay`` and no
+hold check.
+
+Timing budget
+-------------
+
+Each stage has
+
+    1,111 - 33 (uncertainty) - 160 (derated clock to output and setup) - 35 (clock path) = 883 ps
+
+of logic and wire, about 880 ps, at SS with the grade. The 160 ps is an RVT ``SDFHx1``
+at SS, about 120 ps from clock to output at a moderate load after the 1.092 derate and
+about 40 ps of setup. The 35 ps is the difference between late and early derate on about
+250 ps of unshared clock tree, 250 x (1.092 - 0.95). SLVT flops would win back part of
+the flop delay, but they would take 17 to 21% of the cells out of the 28% SLVT budget,
+so flops stay RVT or LVT.
+
+=============  ============================================================================
+Path           Budget
+=============  ============================================================================
+IS             about 200 ps of the 880 ps is the wire from the north band to the far
+               channel bottoms (up to about 170 um across and 167 um down), which is why
+               the same-set compare moves to RX
+RAM to RC      the macro's 218 ps typical clock to output x 1.10 x 1.04 = 249 ps, then
+               1,111 - 33 - 249 - 40 - 35 = about 750 ps for forwarding, tag compare and
+               parity at the channel top (an estimate, since the macro view is typical only)
+RC to V1       up to about 170 um of wire from the end channels to the middle of the
+               north band, then owner matching, counts and the quota compare
+IS to RAM      a short hop from the registers beside each macro, with the macro's 50 ps
+               setup derated to 57 ps
+mesh ports     1,111 - 445 - 33 = 633 ps between the pin and its register, less setup or
+               clock to output
+bank port      1,111 - 390 - 33 = 688 ps from the BK register to the pin, less its
+               clock to output
+bus, each      625 ps inside the block on each side of the register, less 33 ps of
+side           uncertainty and the flop's own delay, for about 190 um of wire on average
+               (about 160 um west of the column and 215 um east of it, since the monitor
+               is at the east end), in hops of at most 51 um between channels at about
+               50 ps each, so 200 to 250 ps of repeated wire
+=============  ============================================================================
+
+Scan
+----
+
+Every flop is a scan flop. The kit's ``SDFH`` has no asynchronous reset, so every reset
+is synchronous. There are 16 chains that never mix clocks. Chains 0 to 13 hold the
+``clk`` flops and chains 14 and 15 the ``bus_clk`` flops, which balances them at about
+9,150 / 14 = 650 and 1,152 / 2 = 576 flops a chain. Shift runs at 100 MHz on both
+clocks, so a load of the longest chain takes about 6.5 us. ``scan_en`` is also the test
+enable of every clock gate, and gets its own buffer tree. The chains are stitched by
+location after a first global placement.
+
+Budgets
+-------
+
+==========================================================  =============
+Flops                                                       Count
+==========================================================  =============
+bus registers, 2 x 576                                      1,152
+age buffers, 12 ways x 4 entries x 51 bits                  2,448
+(set 11, word 39, valid 1)
+hit counters, 8 x 12 x 16                                   1,536
+counter snapshot                                            1,536
+shadow valid flops                                          256
+request queue, 16 entries of one 96-bit flit                1,536
+read words held to V2, pipeline, response and bank          about 1,800
+queues, configuration
+Total                                                       about 10,300
+==========================================================  =============
+
+At about 0.36 um2 a flop these are about 3,700 um2 of the 8,700 um2 of cells, and the
+block as a whole is about 50,000 placed cells. All these figures are estimates until the
+first synthesis.
+
+The request-queue depth is the main area lever. Each entry is one flit of 96 flops with
+its share of the read multiplexer, so a step of 8 entries moves about 770 flops. We plan
+16 entries and accept 8 to 24. The depth is set after trial synthesis to the value that
+comes nearest 50,000 placed cells, and the number of request credits in "Giglio-LLC
+interface, Link rules" follows it.
+
+SLVT cells may be at most 28% of the cells, about 14,000 of 50,000. Flops and clock
+buffers are RVT or LVT, so the share goes to logic on long paths, and about a third of
+the roughly 40,000 logic cells may be SLVT. The V1 cone, the IS wire and the RC-to-V1
+wire come first.
+
+Protocol models
+---------------
+
+Two Murphi models precede the tag pipeline RTL, and ``make model`` runs them outside CI.
+The link model covers the request and response links, their credits and the reset of
+both ends, and treats any message that a state does not expect as an error. The pipeline
+model follows the tag pipeline cycle by cycle with its tables, the same-set hold,
+forwarding, the age buffers, the fill buffer and the monitor write-back buffer, and only
+the stalls and bypasses stated here. Both check ownership, data, order and deadlock, at
+the smallest size at which requests collide.
+
+Targets
+-------
+
+==================  ===========================================  ==========================================
+Target              Value                                        Measured by
+==================  ===========================================  ==========================================
+main clock          900 MHz (1.111 ns) at SS, 0.63 V, 100 C,     sign-off command, with setup and hold
+                    setup uncertainty 33 ps, hold 8 ps           slack in ``func`` at the slow and fast
+                                                                 corners and its check of the SDC
+bus clock           800 MHz (1.250 ns), asynchronous to ``clk``  sign-off command, with slack in ``func``
+                                                                 and its crossing check
+scan shift          100 MHz on both clocks                       sign-off command (slack in ``shift``),
+                                                                 and a project script that simulates a
+                                                                 shift through every chain
+modes               ``func`` and ``shift``, full scan, clock     sign-off command in both modes, and a
+                    gating                                       project script in CI that checks every
+                                                                 flop is a scan flop and the 16 chains
+                                                                 never mix clocks
+port delays         mesh 445 ps, data-bank link 390 ps, bus      sign-off command, with its SDC check
+                    625 ps, minimum 0                            against the limits, slack, and the
+                                                                 registers on port paths
+grade               derates and transitions as above             sign-off command (derates of at least 5%
+                                                                 and 10% on the macros, slew against the
+                                                                 SDC), and a project script that reads
+                                                                 the slew at every pin of the clock tree
+                                                                 at each corner and mode
+skew                80 ps over every ``clk`` sink, SRAM clock    project script on the routed layout, at
+                    pins included                                each corner
+insertion delay     350 ps at each corner                        the same script
+SLVT                at most 28% of cells                         project script on the final netlist
+utilization         53% at the start                             sign-off command (utilization of the
+                                                                 placed design), and the project's CI
+                                                                 check of the floorplan
+layers              signals M1 to M7, power on M8 and M9         sign-off command (top layer M7, top
+                                                                 supply layer M9), and the CI check of
+                                                                 the floorplan for straps on M8 and M9
+IR drop             2% per rail, 1.5 mW per tag macro, 3 mW      sign-off command, static drop at the
+                    for the monitor macro                        typical corner
+latency             at most 8 clocks from request to bank        testbench, ``FIGURE bank_latency_clk``,
+                    command with an empty queue                  the largest over the runs
+throughput          at least 0.72 lookups per clock with one     testbench, ``FIGURE lookups_per_clk`` of
+                    fill per three lookups                       the workload run
+trunk share         at least 95% of the trunks' routed length    project script on the routed layout (the
+                    on M6 and M7                                 trunk-layer report)
+==================  ===========================================  ==========================================
