@@ -1,0 +1,16 @@
+// Clock gate of a register bank, transparent in scan shift
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    ICGx2_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
