@@ -1,0 +1,59 @@
+# Layout settings of giglio_llc for the open flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Design
+export DESIGN_NAME = giglio_llc
+export DESIGN_NICKNAME = giglio_llc
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/giglio_llc.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/giglio_llc_func.sdc
+
+# Threads
+# Pinned so that runs match and the machine stays shared.
+FLOW_THREADS ?= 4
+export NUM_CORES = $(FLOW_THREADS)
+
+# Libraries and corners
+# RVT comes first, so flops and clock buffers stay RVT. The macros have a typical view
+# only, and the same file serves both corners.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+MACROS = fakeram7_2048x39 fakeram7_256x256
+MACRO_LIBS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan
+# The outline, macros, rows and taps come from floorplan.tcl, which sizes the core itself.
+# The flow still wants a first outline to read the netlist into.
+export CORE_UTILIZATION = 40
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 2
+export FLOORPLAN_UTILIZATION = 53
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# Taps go in with the rows, in floorplan.tcl.
+export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pin_order.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Routing layers
+# Signals stay on M1 to M7, with M1 left to the cells' own pins, and the supply straps
+# are on M8 and M9 (pdn.tcl).
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The core starts at 53% utilization, and the clock tree, repair and hold buffers add
+# about 7 points to it, so the cells' bins are filled to 60% at most.
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export SCAN_CHAINS_MAIN = 14
+export SCAN_CHAINS_BUS = 2

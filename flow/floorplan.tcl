@@ -1,0 +1,302 @@
+# Floorplan of giglio_llc
+
+source [file join [file dirname [info script]] scan.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+
+proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# The next site edge at or after a value, so that macros placed in turn never overlap
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Macros by query
+set tag_macros {}
+set monitor_macro {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram7_2048x39"} {
+        if {![regexp {gen_way\\?\[([0-9]+)\\?\]} [$inst getName] -> way]} {
+            utl::error FLW 901 "Tag macro [$inst getName] has no way index."
+        }
+        lappend tag_macros [list $way $inst]
+    } elseif {$master eq "fakeram7_256x256"} {
+        lappend monitor_macro $inst
+    }
+}
+set tag_macros [lsort -integer -index 0 $tag_macros]
+if {[llength $tag_macros] != 12 || [llength $monitor_macro] != 1} {
+    utl::error FLW 902 "Expected 12 tag macros and 1 monitor macro, found [llength $tag_macros] and [llength $monitor_macro]."
+}
+for {set way 0} {$way < 12} {incr way} {
+    if {[lindex $tag_macros $way 0] != $way} {
+        utl::error FLW 903 "Tag macro of way $way is missing."
+    }
+}
+set tag_master [[lindex $tag_macros 0 1] getMaster]
+set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
+set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
+set monitor_master [$monitor_macro getMaster]
+set monitor_width [expr {[$monitor_master getWidth] / double($dbu)}]
+set monitor_height [expr {[$monitor_master getHeight] / double($dbu)}]
+
+# Row plan across the core, west to east
+set way_channel 10.0
+set bus_column 10.0
+set monitor_channel 20.0
+set south_band 12.0
+set row_span [expr {12 * $tag_width + 6 * $way_channel + $bus_column + $monitor_channel + $monitor_width}]
+
+# Areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Halos
+# The pin edges need the room for access to the M4 pins.
+set halo_x [expr {20 * $site_width}]
+set halo_y [expr {2 * $row_height}]
+
+# Taps
+# Every row piece gets taps at most 40 um apart, so no cell is more than 20 um from a
+# tap, which holds both wells of its row. We place them ourselves because the stock
+# tap command skips the channel rows, which are under 14 um long.
+set tap_pitch 40.0
+
+proc place_taps {block tap_master tap_pitch} {
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set tap_width [$tap_master getWidth]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_x [$box xMin]
+        set row_width [expr {[$box xMax] - $row_x}]
+        set site_step [[$row getSite] getWidth]
+        set taps [expr {max(1, int(ceil($row_width / ($tap_pitch * $dbu))))}]
+        for {set i 0} {$i < $taps} {incr i} {
+            set centre [expr {$row_x + ($i + 0.5) * $row_width / $taps}]
+            set x [expr {$row_x + int(round(($centre - $tap_width / 2.0 - $row_x) / $site_step)) * $site_step}]
+            set x [expr {min(max($x, $row_x), [$box xMax] - $tap_width)}]
+            set tap [odb::dbInst_create $block $tap_master "TAP_[incr count]"]
+            $tap setOrient [$row getOrient]
+            $tap setLocation $x [$box yMin]
+            $tap setPlacementStatus FIRM
+        }
+    }
+    return $count
+}
+
+# Outline
+# The die is 3:2, with the core at the utilization target. Taps are counted from a
+# first pass, since their number follows from the rows.
+set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set margin [snap $::env(CORE_MARGIN) [expr {2 * $row_height}]]
+set tap_area 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] eq $tap_master} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
+    set core_height [expr {(-$margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
+    set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+    set core_width [expr {ceil(($core_area / $core_height) / (10 * $site_width)) * 10 * $site_width}]
+    if {$core_width < $row_span + 2 * $halo_x} {
+        utl::warn FLW 904 "Core width [format %.2f $core_width] um is short of the macro row; widened."
+        set core_width [expr {ceil(($row_span + 2 * $halo_x + 2.0) / (10 * $site_width)) * 10 * $site_width}]
+    }
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$core_height + 2 * $margin}]
+    initialize_floorplan -site [$site getName] \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+    source $::env(MAKE_TRACKS)
+
+    # Macro row
+    # The pairs face each other across their channel (S on the west, FS on the east), so
+    # the read data comes out at the top, toward the north band. The bus column splits
+    # the row in the middle, and the monitor closes it at the east end.
+    # Each macro's M4 pins sit on M4 tracks: its origin is 0.032 um past a track step.
+    set x [expr {$margin + ($core_width - $row_span) / 2.0}]
+    set row_bottom [expr {$margin + $south_band}]
+    set row_bottom [expr {floor($row_bottom / 0.048) * 0.048 + 0.032}]
+    set columns {}
+    for {set pair 0} {$pair < 6} {incr pair} {
+        if {$pair == 3} {
+            lappend columns [list bus $x [expr {$x + $bus_column}]]
+            set x [expr {$x + $bus_column}]
+        }
+        foreach side {west east} orient {R180 MX} {
+            set way [expr {2 * $pair + ($side eq "east")}]
+            set inst [lindex $tag_macros $way 1]
+            set x [snap_up $x $site_width]
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setLocation [um $x] [um $row_bottom]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + $tag_width}]
+            if {$side eq "west"} {
+                lappend columns [list way$pair $x [expr {$x + $way_channel}]]
+                set x [expr {$x + $way_channel}]
+            }
+        }
+    }
+    lappend columns [list monitor $x [expr {$x + $monitor_channel}]]
+    set x [snap_up [expr {$x + $monitor_channel}] $site_width]
+    $monitor_macro setPlacementStatus PLACED
+    $monitor_macro setOrient MX
+    $monitor_macro setLocation [um $x] [um [expr {$row_bottom + $tag_height - $monitor_height}]]
+    $monitor_macro setPlacementStatus FIRM
+    set row_top [expr {$row_bottom + $tag_height}]
+
+    cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+    set taps [place_taps $block $tap_master $tap_pitch]
+    set tap_area [expr {$taps * [$tap_master getWidth] * double([$tap_master getHeight]) / ($dbu * $dbu)}]
+}
+
+# Bus fence
+# The bus registers stay in the bus column, beside their clock's trunk. Their inputs
+# and outputs run straight across the row, so without a fence they would spread into
+# every channel along the way.
+set bus_box [lindex $columns [lsearch -index 0 $columns bus]]
+set bus_region [odb::dbRegion_create $block bus_column]
+$bus_region setRegionType EXCLUSIVE
+odb::dbBox_create $bus_region [um [expr {[lindex $bus_box 1] + $halo_x}]] [um $row_bottom] \
+    [um [expr {[lindex $bus_box 2] - $halo_x}]] [um $row_top]
+set bus_group [odb::dbGroup_create $bus_region bus_registers]
+set bus_registers 0
+foreach cell [all_registers -clock bus_clk -cells] {
+    $bus_group addInst [sta::sta_to_db_inst $cell]
+    incr bus_registers
+}
+
+# Halo blockages
+# The rows already stop short of the macros, and these keep global placement out too.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block [expr {[$box xMin] - [um $halo_x]}] [expr {[$box yMin] - [um $halo_y]}] \
+            [expr {[$box xMax] + [um $halo_x]}] [expr {[$box yMax] + [um $halo_y]}]
+    }
+}
+
+# Channel fences
+# The registers on a macro's pins stay in the channel beside it: those that drive its
+# address and controls through inverters or buffers, and those that take its read data
+# within four levels of logic (the read word and the tag compare). They are found by
+# tracing from the macro's pins. The rest of each slice goes where placement puts it,
+# since all of it does not fit in 10 um. The fences are inclusive, so logic and the
+# later repeaters and hold buffers may share the channel rows.
+proc pin_registers {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set output [$iterm isOutputSignal]
+        set pending [list $net]
+        set seen {}
+        for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+            set next {}
+            foreach net $pending {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] == $output} {
+                        continue
+                    }
+                    set inst [$other getInst]
+                    set master [$inst getMaster]
+                    if {[string match SDFH* [$master getName]]} {
+                        if {[[$other getMTerm] getName] eq ($output ? "D" : "QN")} {
+                            lappend found $inst
+                        }
+                    } elseif {![$master isBlock] && ($output || [regexp {^(BUF|INV|HB)} [$master getName]]) && ![dict exists $seen $inst]} {
+                        dict set seen $inst 1
+                        foreach pin [$inst getITerms] {
+                            if {[$pin isOutputSignal] == $output && [$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+                                lappend next [$pin getNet]
+                            }
+                        }
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set monitor_bottom [expr {$row_top - $monitor_height}]
+set fenced 0
+foreach column $columns {
+    lassign $column name left right
+    if {[regexp {^way([0-9])$} $name -> pair]} {
+        set owners [list [lindex $tag_macros [expr {2 * $pair}] 1] [lindex $tag_macros [expr {2 * $pair + 1}] 1]]
+        set bottom $row_bottom
+    } elseif {$name eq "monitor"} {
+        set owners [list $monitor_macro]
+        set bottom $monitor_bottom
+    } else {
+        continue
+    }
+    set region [odb::dbRegion_create $block ${name}_channel]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um [expr {$left + $halo_x}]] [um $bottom] [um [expr {$right - $halo_x}]] [um $row_top]
+    set group [odb::dbGroup_create $region ${name}_registers]
+    foreach owner $owners {
+        foreach inst [pin_registers $owner] {
+            if {[$inst getGroup] eq "NULL"} {
+                $group addInst $inst
+                incr fenced
+            }
+        }
+    }
+}
+utl::info FLW 909 "Channel fences hold $fenced registers on macro pins."
+
+# Summary
+set placed_area [expr {$cell_area + $tap_area + $macro_area}]
+utl::info FLW 905 [format "Die %.3f x %.3f um, core %.3f x %.3f um, macro row %.3f to %.3f um." \
+    $die_width $die_height $core_width $core_height $row_bottom $row_top]
+utl::info FLW 906 [format "Cells %.1f um2, taps %.1f um2 (%d), macros %.1f um2, utilization %.2f%%." \
+    $cell_area $tap_area $taps $macro_area [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+utl::info FLW 907 "Bus fence holds $bus_registers registers."
+foreach column $columns {
+    utl::info FLW 908 [format "Column %s from %.3f to %.3f um." {*}$column]
+}
+
+# Floorplan report, read by the floorplan check
+set report [open $::env(REPORTS_DIR)/floorplan.rpt w]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "core_um %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+puts $report [format "utilization_pct %.2f" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+puts $report [format "macro_row_um %.3f %.3f" $row_bottom $row_top]
+puts $report [format "halo_um %.3f %.3f" $halo_x $halo_y]
+puts $report [format "tap_pitch_um %.1f" $tap_pitch]
+puts $report [format "fenced_registers %d %d" $bus_registers $fenced]
+foreach column $columns {
+    puts $report [format "column %s %.3f %.3f" {*}$column]
+}
+close $report

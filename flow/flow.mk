@@ -1,0 +1,108 @@
+# Layout stages of giglio_llc in the open flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+NETLIST ?= $(PROJECT_DIR)/build/syn/giglio_llc.v
+FLOW_SDC ?= $(PROJECT_DIR)/constraints/giglio_llc_func.sdc
+FLOW_THREADS ?= 4
+OPENROAD_EXE ?= $(shell command -v openroad)
+OPENROAD_VIEW_EXE ?= openroad
+
+RESULTS = $(FLOW_BUILD)/results/asap7/giglio_llc/base
+REPORTS = $(FLOW_BUILD)/reports/asap7/giglio_llc/base
+LOGS = $(FLOW_BUILD)/logs/asap7/giglio_llc/base
+DIGESTS = $(FLOW_BUILD)/digests
+PLACED_DEF = $(FLOW_BUILD)/giglio_llc_placed.def
+FLOORPLAN_DEF_OUT = $(FLOW_BUILD)/giglio_llc_floorplan.def
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
+	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_THREADS=$(FLOW_THREADS) \
+	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC)
+
+SYNTH_INPUTS = $(NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(FLOW_DIR)/config.mk
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pdn.tcl pin_order.tcl layer_rc.tcl config.mk)
+PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan.tcl layer_rc.tcl config.mk)
+
+.PHONY: flow-floorplan flow-place flow-def flow-check flow-pins flow-pictures flow-clean FORCE
+FORCE:
+
+flow-floorplan: $(RESULTS)/2_floorplan.odb
+flow-place: $(RESULTS)/3_3_place_gp.odb
+flow-def: $(PLACED_DEF)
+
+# Digests
+# A stage reruns only when the content of its inputs changes. Its digest file holds the
+# digest of its own inputs and of the stage before it, and is rewritten only when that
+# differs, so make's dates follow the content alone.
+# $(call digest,NAME,FILES,EARLIER)
+define digest
+	@mkdir -p $(DIGESTS)
+	@for file in $(2); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	@cat $(2) $(3) | sha256sum > $(DIGESTS)/$(1).new
+	@if cmp -s $(DIGESTS)/$(1).new $(DIGESTS)/$(1); then rm $(DIGESTS)/$(1).new; \
+	else mv $(DIGESTS)/$(1).new $(DIGESTS)/$(1); echo "$(1) inputs changed"; fi
+endef
+
+$(DIGESTS)/synth: FORCE
+	$(call digest,synth,$(SYNTH_INPUTS),)
+
+$(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
+	$(call digest,floorplan,$(FLOORPLAN_INPUTS),$(DIGESTS)/synth)
+
+$(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
+	$(call digest,place,$(PLACE_INPUTS),$(DIGESTS)/floorplan)
+
+# Netlist
+# The SDC is read where it lies, so that the files it sources are found beside it.
+$(RESULTS)/1_synth.odb: $(DIGESTS)/synth
+	mkdir -p $(RESULTS) $(LOGS) $(REPORTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(FLOW_SDC)" > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan, macros, taps, grid and pins
+$(RESULTS)/2_floorplan.odb: $(DIGESTS)/floorplan | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# Global placement, with the scan chains stitched after it
+$(RESULTS)/3_3_place_gp.odb: $(DIGESTS)/place | $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Placed DEF for the early sign-off run and for pictures
+$(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb
+	DEF_SOURCE=$< DEF_OUT=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+$(FLOORPLAN_DEF_OUT): $(RESULTS)/2_floorplan.odb
+	DEF_SOURCE=$< DEF_OUT=$@ $(OPENROAD_EXE) -no_init -exit $(FLOW_DIR)/write_def.tcl
+
+# Settings as the flow sees them, for the floorplan check
+SETTINGS = PLATFORM CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY \
+	GPL_TIMING_DRIVEN FLOORPLAN_UTILIZATION NUM_CORES SCAN_CHAINS_MAIN SCAN_CHAINS_BUS
+$(FLOW_BUILD)/settings.txt: FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@$(ORFS) $(addprefix print-,$(SETTINGS)) > $@.new
+	@mv $@.new $@
+
+# Floorplan check of the placed design
+# It reads the placed DEF, the floorplan, scan and pin reports, the committed pin order
+# and the settings, and fails on any report that is missing or has a line it cannot read.
+flow-check: $(PLACED_DEF) $(FLOW_BUILD)/settings.txt
+	CHECK_DEF=$(PLACED_DEF) CHECK_REPORTS=$(REPORTS) CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt \
+	CHECK_PIN_ORDER=$(FLOW_DIR)/giglio_llc.pins CHECK_OUT=$(REPORTS)/floorplan_check.rpt \
+	$(OPENROAD_VIEW_EXE) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl
+
+# The pin order that the neighbours build to, from the last floorplan
+flow-pins: $(RESULTS)/2_floorplan.odb
+	cp $(REPORTS)/giglio_llc.pins $(FLOW_DIR)/giglio_llc.pins
+
+# Pictures of the floorplan and of the placed design
+flow-pictures: $(PLACED_DEF) $(FLOORPLAN_DEF_OUT)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOORPLAN_DEF_OUT) PICTURE_DIR=$(FLOW_BUILD)/pictures \
+		PICTURE_NAME=floorplan $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/pictures.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(FLOW_BUILD)/pictures \
+		PICTURE_NAME=placed $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/pictures.tcl
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
