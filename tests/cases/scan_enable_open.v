@@ -1,0 +1,77 @@
+// Stitched netlist of 16 two-flop chains in which the second flop of chain 9 has its
+// scan enable tied low, so that it takes D in place of SI and the chain loses the pattern
+module giglio_llc (clk, rst_n, req_valid, req_flit, req_credit, rsp_valid, rsp_flit, rsp_credit,
+    bank_valid, bank_ready, bank_op, bank_set, bank_way, bank_txn, bus_clk, bus_we_in, bus_we_out,
+    bus_ew_in, bus_ew_out, scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input req_valid;
+ input [95:0] req_flit;
+ output req_credit;
+ output rsp_valid;
+ output [63:0] rsp_flit;
+ input rsp_credit;
+ output bank_valid;
+ input bank_ready;
+ output [2:0] bank_op;
+ output [10:0] bank_set;
+ output [3:0] bank_way;
+ output [7:0] bank_txn;
+ input bus_clk;
+ input [575:0] bus_we_in;
+ output [575:0] bus_we_out;
+ input [575:0] bus_ew_in;
+ output [575:0] bus_ew_out;
+ input scan_en;
+ input [15:0] scan_in;
+ output [15:0] scan_out;
+
+ SDFHx1_ASAP7_75t_R \chain_0.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(\chain_0.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_0.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_0.q0 ), .QN(\chain_0.q1 ));
+ assign scan_out[0] = \chain_0.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_1.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(\chain_1.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_1.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_1.q0 ), .QN(\chain_1.q1 ));
+ assign scan_out[1] = \chain_1.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_2.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(\chain_2.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_2.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_2.q0 ), .QN(\chain_2.q1 ));
+ assign scan_out[2] = \chain_2.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_3.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(\chain_3.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_3.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_3.q0 ), .QN(\chain_3.q1 ));
+ assign scan_out[3] = \chain_3.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_4.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(\chain_4.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_4.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_4.q0 ), .QN(\chain_4.q1 ));
+ assign scan_out[4] = \chain_4.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_5.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(\chain_5.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_5.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_5.q0 ), .QN(\chain_5.q1 ));
+ assign scan_out[5] = \chain_5.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_6.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(\chain_6.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_6.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_6.q0 ), .QN(\chain_6.q1 ));
+ assign scan_out[6] = \chain_6.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_7.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(\chain_7.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_7.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_7.q0 ), .QN(\chain_7.q1 ));
+ assign scan_out[7] = \chain_7.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_8.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[8]), .QN(\chain_8.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_8.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_8.q0 ), .QN(\chain_8.q1 ));
+ assign scan_out[8] = \chain_8.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_9.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[9]), .QN(\chain_9.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_9.flop_1  (.CLK(clk), .D(1'b0), .SE(1'b0), .SI(\chain_9.q0 ), .QN(\chain_9.q1 ));
+ assign scan_out[9] = \chain_9.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_10.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[10]), .QN(\chain_10.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_10.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_10.q0 ), .QN(\chain_10.q1 ));
+ assign scan_out[10] = \chain_10.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_11.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[11]), .QN(\chain_11.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_11.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_11.q0 ), .QN(\chain_11.q1 ));
+ assign scan_out[11] = \chain_11.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_12.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[12]), .QN(\chain_12.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_12.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_12.q0 ), .QN(\chain_12.q1 ));
+ assign scan_out[12] = \chain_12.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_13.flop_0  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[13]), .QN(\chain_13.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_13.flop_1  (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(\chain_13.q0 ), .QN(\chain_13.q1 ));
+ assign scan_out[13] = \chain_13.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_14.flop_0  (.CLK(bus_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[14]), .QN(\chain_14.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_14.flop_1  (.CLK(bus_clk), .D(1'b0), .SE(scan_en), .SI(\chain_14.q0 ), .QN(\chain_14.q1 ));
+ assign scan_out[14] = \chain_14.q1 ;
+ SDFHx1_ASAP7_75t_R \chain_15.flop_0  (.CLK(bus_clk), .D(1'b0), .SE(scan_en), .SI(scan_in[15]), .QN(\chain_15.q0 ));
+ SDFHx1_ASAP7_75t_R \chain_15.flop_1  (.CLK(bus_clk), .D(1'b0), .SE(scan_en), .SI(\chain_15.q0 ), .QN(\chain_15.q1 ));
+ assign scan_out[15] = \chain_15.q1 ;
+endmodule
