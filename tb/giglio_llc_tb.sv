@@ -302,7 +302,7 @@ module giglio_llc_tb;
         fail("bank_valid during reset or initialization");
       end
       if (req_credit) begin
-        if (rst_n !== 1'b1 || cycle - reset_rise_cycle < INIT_CYCLES) begin
+        if (rst_n !== 1'b1 || cycle - reset_rise_cycle < longint'(INIT_CYCLES)) begin
           fail($sformatf("req_credit %0d cycles after rst_n rose, before initialization could end",
                          cycle - reset_rise_cycle));
         end
@@ -371,10 +371,11 @@ module giglio_llc_tb;
   // Fields that an opcode does not use carry random values. Every random draw is made in a
   // statement of its own, so that each simulator sees the same stimulus for a seed.
   task automatic lookup(bit [3:0] opcode, int partition, int set, bit [29:0] tag, int latency = 0);
-    bit [95:0] flit;
-    flit[95:64] = stimulus.next();
-    flit[63:0] = make_flit(opcode, 3'(partition), 8'd0, 11'(set), tag, 8'(stimulus.next()), '0);
-    push(flit, latency);
+    bit [31:0] data;
+    bit [7:0]  address;
+    data = stimulus.next();
+    address = 8'(stimulus.next());
+    push(make_flit(opcode, 3'(partition), 8'd0, 11'(set), tag, address, data), latency);
   endtask
 
   task automatic config_request(bit [3:0] opcode, bit [7:0] address, bit [31:0] data);
@@ -490,7 +491,7 @@ module giglio_llc_tb;
     start = cycle;
     while (quiet || mesh.request_credits == 0) begin
       @(negedge clk);
-      if (cycle - start > INIT_CYCLES + 400) begin
+      if (cycle - start > longint'(INIT_CYCLES) + 400) begin
         fail("no request credit after reset");
         finish_run();
       end
@@ -715,7 +716,7 @@ module giglio_llc_tb;
     int q;
     for (int round = 0; round < 3; round++) begin
       for (int kind = 0; kind < 14; kind++) begin
-        set = (round == 1) ? ((kind << 6) | 3) : (11'h200 + 16 * kind + round);
+        set = (round == 1) ? ((kind << 6) | 3) : ('h200 + 16 * kind + round);
         p = (round == 1) ? 3 : stimulus.below(8);
         q = stimulus.below(8);
         if (stimulus.chance(50)) begin
@@ -851,20 +852,18 @@ module giglio_llc_tb;
     int set;
     int sets [$];
     int full_sets [$];
+    int pre_misses [5] = '{0, 2, 3, 2, 1};
+    int hit_delays [5] = '{0, 0, 0, 1, 2};
     int epoch_written;
     int installs;
     int dirty_before;
 
-    // the allocator's install comes at the end of the test
-    config_write(REG_EPOCH_LEN, 32'd4096);
-    wait_idle();
-    epoch_written = int'(cycle);
-    make_busy_lines(11'h408);
+    make_busy_lines('h408);
     prime_busy_lines();
 
     // buffered age update, then a state write of the same line, then its eviction
     for (int round = 0; round < 4; round++) begin
-      set = 11'h489 + 16 * round;
+      set = 'h489 + 16 * round;
       tags.delete();
       fill_set(set, 3, 1, tags);
       wait_idle();
@@ -888,8 +887,8 @@ module giglio_llc_tb;
     end
 
     // a fill against a pending age update, in both orders
-    for (int round = 0; round < 6; round++) begin
-      set = 11'h58a + 16 * round;
+    for (int round = 0; round < 10; round++) begin
+      set = 'h58a + 16 * round;
       tags.delete();
       fill_set(set, 12, 4, tags);
       if (round % 2 == 0) begin
@@ -899,10 +898,15 @@ module giglio_llc_tb;
         lookup(OP_RD, 4, set, tags[5]);
         lookup(OP_RD, 5, set, random_tag());
       end else begin
-        // all ways at age 2, so the next fill ages every other way
+        // All ways at age 2, so the next fill ages every other way. Misses to empty sets
+        // just ahead keep that fill waiting behind fills that write way 0 only, while the
+        // hit's entry for way 5 could drain.
         wait_idle();
+        for (int i = 0; i < pre_misses[round / 2]; i++) begin
+          lookup(OP_RD, 6, 'h03f + 64 * (i + 3 * (round / 2)), random_tag());
+        end
         lookup(OP_RD, 5, set, random_tag());
-        busy(2);
+        busy(hit_delays[round / 2]);
         lookup(OP_RD, 4, set, tags[5]);
       end
       busy(10);
@@ -915,16 +919,16 @@ module giglio_llc_tb;
     // request leaves the macros idle behind it, so the aging fills of the misses just ahead of
     // that RD are what keeps way 0 from draining its buffer before the RD is checked. Every
     // line's age is then shown by the next victim choice in its set.
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 5; round++) begin
       sets.delete();
       fresh.delete();
       full_sets.delete();
       for (int i = 0; i < 10; i++) begin
-        sets.push_back(11'h60c + 64 * i + round);
+        sets.push_back('h60c + 64 * i + round);
         fill_set(sets[i], 1, 0, fresh, round == 1 ? OP_WR : OP_RD);
       end
       for (int i = 0; i < 6; i++) begin
-        full_sets.push_back(11'h61a + 64 * i + round);
+        full_sets.push_back('h61a + 64 * i + round);
         fill_set(full_sets[i], 12, 2, tags);
       end
       wait_idle();
@@ -942,6 +946,11 @@ module giglio_llc_tb;
     if (cover_drop_then_read == 0) begin
       fail("no DROP_COUNT read came right behind an RD whose age update was dropped");
     end
+
+    // the first epoch ends, and its allocator result is installed, near the end of the test
+    config_write(REG_EPOCH_LEN, 32'd4096);
+    wait_idle();
+    epoch_written = int'(cycle);
 
     // a sampled hit right before a read of its counter
     for (int k = 0; k < 4; k++) begin
@@ -961,10 +970,10 @@ module giglio_llc_tb;
 
     // a miss right before a FIXED write
     for (int round = 0; round < 3; round++) begin
-      lookup(OP_RD, 2, 11'h70d + round, random_tag());
+      lookup(OP_RD, 2, 'h70d + round, random_tag());
       config_write(REG_FIXED + 8'd2, round == 2 ? 32'h0000_001d : 32'h0000_0013);
       config_read(REG_FIXED + 8'd2);
-      lookup(OP_WR, 2, 11'h70d + round, random_tag());
+      lookup(OP_WR, 2, 'h70d + round, random_tag());
       config_write(REG_FIXED + 8'd2, 32'h0);
       wait_idle();
     end
@@ -976,7 +985,7 @@ module giglio_llc_tb;
     // misses across the allocator's install, with mixed owners in every set
     sets.delete();
     for (int i = 0; i < 8; i++) begin
-      sets.push_back(11'h0c9 + 64 * i);
+      sets.push_back('h0c9 + 64 * i);
       tags.delete();
       for (int p = 0; p < 4; p++) begin
         fill_set(sets[i], 3, 2 * p + (i % 2), tags);
@@ -989,7 +998,7 @@ module giglio_llc_tb;
     installs = model.count_installs;
     for (int i = 0; i < 4000; i++) begin
       set = sets[stimulus.below(8)];
-      if (stimulus.chance(8)) begin
+      if (model.count_installs != installs && stimulus.chance(8)) begin
         config_read(REG_QUOTA + 8'(stimulus.below(8)));
       end else begin
         random_lookup(70, set);
@@ -1194,14 +1203,14 @@ module giglio_llc_tb;
     config_write(REG_FIXED + 8'd6, 32'h13);
 
     // sets where partition 5 owns lines, or none with ways still free
-    full_set = 11'h2b1;
-    open_set = 11'h2f1;
+    full_set = 'h2b1;
+    open_set = 'h2f1;
     tags.delete();
     fill_set(full_set, 10, 0, tags);
     fill_set(full_set, 2, 5, tags);
     fill_set(open_set, 6, 1, tags);
     for (int i = 0; i < 6; i++) begin
-      mixed_sets.push_back(11'h331 + 64 * i);
+      mixed_sets.push_back('h331 + 64 * i);
       for (int p = 0; p < PARTITIONS; p++) begin
         fill_set(mixed_sets[i], 1 + (p + i) % 3, p, tags);
       end
@@ -1222,12 +1231,17 @@ module giglio_llc_tb;
       config_read(REG_HITS + 8'(16 * 1 + r));
     end
 
-    // quota 0: no allocation without an own line, even with a way free
+    // quota 0: no allocation without an own line, even with a way free, and a pending parity
+    // injection waits for the next real fill
+    config_write(REG_ERR_INJECT, 32'h1);
     lookup(OP_RD, 5, open_set, random_tag());
-    lookup(OP_WR, 5, 11'h7f5, random_tag());
+    config_read(REG_ERR_INJECT);
+    lookup(OP_WR, 5, 'h7f5, random_tag());
+    lookup(OP_RD, 5, full_set, random_tag());
+    config_read(REG_ERR_INJECT);
     lookup(OP_RD, 5, full_set, random_tag());
     lookup(OP_RD, 5, full_set, random_tag());
-    lookup(OP_RD, 5, full_set, random_tag());
+    lookup(OP_RD, 1, full_set, random_tag());
     wait_idle();
 
     // the quota rules in sets with mixed owners
@@ -1242,16 +1256,31 @@ module giglio_llc_tb;
       fail("a quota-0 partition was allocated a way");
     end
 
-    // a second epoch with other fixed quotas
+    // a second epoch with other fixed quotas, restarted halfway by an EPOCH_LEN write
     config_write(REG_FIXED + 8'd5, 32'h0);
     config_write(REG_FIXED + 8'd6, 32'h12);
     config_write(REG_FIXED + 8'd0, 32'h14);
+    working_traffic(900);
+    config_write(REG_EPOCH_LEN, 32'd4096);
     train_until_install(2);
     for (int p = 0; p < PARTITIONS; p++) begin
       config_read(REG_QUOTA + 8'(p));
     end
     config_read(REG_QUOTA_GEN);
     config_read(REG_EPOCH_COUNT);
+    for (int i = 0; i < 120; i++) begin
+      random_lookup(70, mixed_sets[stimulus.below(mixed_sets.size())]);
+      throttle(3);
+    end
+
+    // a third epoch with every partition fixed, which leaves the balance unused
+    for (int p = 0; p < PARTITIONS; p++) begin
+      config_write(REG_FIXED + 8'(p), 32'h10 | 32'(p % 3));
+    end
+    train_until_install(3);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      config_read(REG_QUOTA + 8'(p));
+    end
     for (int i = 0; i < 120; i++) begin
       random_lookup(70, mixed_sets[stimulus.below(mixed_sets.size())]);
       throttle(3);
@@ -1290,7 +1319,7 @@ module giglio_llc_tb;
       sets.delete();
       tags.delete();
       for (int i = 0; i < 24; i++) begin
-        sets.push_back(11'h0d0 + 64 * i + round);
+        sets.push_back('h0d0 + 64 * i + round);
         fill_set(sets[i], 1, i % 8, tags, round == 1 ? OP_WR : OP_RD);
       end
       wait_idle();
@@ -1323,8 +1352,8 @@ module giglio_llc_tb;
     int errors_before;
 
     error_set = (5 << 6) | 2;
-    full_set = 11'h333;
-    other_set = 11'h2a9;
+    full_set = 'h333;
+    other_set = 'h2a9;
     fill_set(error_set, 11, 2, tags);
     fill_set(full_set, 12, 1, full_tags);
     for (int i = 0; i < 5; i++) begin
@@ -1375,8 +1404,8 @@ module giglio_llc_tb;
     // an injection cleared before any fill changes nothing
     config_write(REG_ERR_INJECT, 32'h1);
     config_write(REG_ERR_INJECT, 32'h0);
-    lookup(OP_RD, 3, 11'h4c7, random_tag());
-    lookup(OP_RD, 3, 11'h4c7, random_tag());
+    lookup(OP_RD, 3, 'h4c7, random_tag());
+    lookup(OP_RD, 3, 'h4c7, random_tag());
     wait_idle();
 
     // random traffic over error and clean sets
@@ -1401,10 +1430,10 @@ module giglio_llc_tb;
 
     // a READ two cycles behind the FILL of its line
     for (int i = 0; i < 8; i++) begin
-      set = 11'h111 + 64 * i;
+      set = 'h111 + 64 * i;
       a = random_tag();
       lookup(OP_RD, i % 8, set, a);
-      lookup(OP_RD, 0, 11'h7ee, random_tag());
+      lookup(OP_RD, 0, 'h7ee, random_tag());
       lookup(OP_RD, (i + 1) % 8, set, a);
       lookup(OP_WR, (i + 2) % 8, set, a);
       lookup(OP_RD, (i + 3) % 8, set, a);
@@ -1414,7 +1443,7 @@ module giglio_llc_tb;
 
     // the FILL of a line that evicts a line whose own fill data has not arrived
     for (int i = 0; i < 6; i++) begin
-      set = 11'h151 + 64 * i;
+      set = 'h151 + 64 * i;
       tags.delete();
       fill_set(set, 12, 3, tags);
       wait_idle();

@@ -140,7 +140,7 @@ module llc_bank_model (
         end
         delay = fill_delay_min + random.below(fill_delay_max - fill_delay_min + 1);
         pending_fill[key] = work.command.txn;
-        fills.push_back('{key: key, txn: work.command.txn, address: work.address, due: cycle + delay});
+        fills.push_back('{key: key, txn: work.command.txn, address: work.address, due: cycle + longint'(delay)});
       end
       BANK_WRITE_EVICT: begin
         record_eviction(work.command.txn, key);

@@ -127,7 +127,7 @@ module llc_mesh_stop #(
         responses++;
         response_queue.push_back('{flit: rsp_flit, cycle: cycle});
         hold = hold_min + noise.below(hold_max - hold_min + 1);
-        release_cycle.push_back(cycle + hold);
+        release_cycle.push_back(cycle + longint'(hold));
       end
 
       // free response buffers

@@ -270,12 +270,12 @@ package llc_ref_pkg;
         end
       end
       if (found >= 0) begin
-        recency = slot_recency[partition][entry][found];
+        recency = int'(slot_recency[partition][entry][found]);
         if (hit_count[partition][recency] != 16'hffff) begin
           hit_count[partition][recency]++;
         end
         for (int slot = 0; slot < WAYS; slot++) begin
-          if (slot_valid[partition][entry][slot] && slot_recency[partition][entry][slot] < recency) begin
+          if (slot_valid[partition][entry][slot] && int'(slot_recency[partition][entry][slot]) < recency) begin
             slot_recency[partition][entry][slot]++;
           end
         end
@@ -326,7 +326,7 @@ package llc_ref_pkg;
       longint sum;
       sum = 0;
       for (int r = 0; r < ways && r < WAYS; r++) begin
-        sum += snapshot[partition][r];
+        sum += longint'(snapshot[partition][r]);
       end
       return sum;
     endfunction
@@ -485,7 +485,7 @@ package llc_ref_pkg;
         end
       end else begin
         for (int w = 0; w < WAYS; w++) begin
-          candidate[w] = line_owner[set][w] == partition;
+          candidate[w] = int'(line_owner[set][w]) == partition;
         end
       end
 
@@ -493,7 +493,7 @@ package llc_ref_pkg;
       best_age = -1;
       for (int w = 0; w < WAYS; w++) begin
         if (candidate[w] && int'(line_age[set][w]) > best_age) begin
-          best_age = line_age[set][w];
+          best_age = int'(line_age[set][w]);
           way = w;
         end
       end
@@ -535,7 +535,7 @@ package llc_ref_pkg;
             skip_count++;
           end
         end else begin
-          take_sample(partition, set[10:6], tag[15:0]);
+          take_sample(int'(partition), int'(set[10:6]), tag[15:0]);
         end
       end
 
