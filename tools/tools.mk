@@ -110,3 +110,6 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 		grep -h 'Verdict' eqcheck.out; \
 		test $$status -eq 0 || { echo "eqcheck: exit $$status, so not proved equal"; exit 1; }; }
 	touch $@
+
+# Simulator for the project's own checks: $(call simulate,TOP,INCLUDE_FOLDER,FILE_LIST)
+simulate = poppy sim -nospecify --seed 1 --threads $(TOOL_THREADS) --top $(1) +incdir+$(2) -f $(3)
