@@ -26,11 +26,11 @@ Edge   Name  Registers loaded             Logic in the clock before the edge
 3      RAM   ``ram_*``, macro             macro reads or writes, RC compares made a clock
                                           ahead (see below)
 4      RC    ``rc_word``, way summaries   forwarding into the read word, tag compare,
-                                          the V2 result of the lookup two slots ahead into
-                                          the summaries
+                                          parity of the read word, the V2 result of the
+                                          lookup two slots ahead into the summaries
 5      V1    ``v1_word``, ``v1_*``        the same result into the held word,
                                           per-partition counts, quota compare, candidate
-                                          mask, parity check
+                                          mask, hit summary, parity flags of all ways
 6      V2    ``v2_*``, fill and age       oldest candidate, victim, new words, age entry,
              entries                      fill formation, drop decision
 7      BK    bank port, response queue    bank command and response flit
@@ -42,10 +42,13 @@ quotas are sampled in the V1 cycle.
 
 Each way slice sends north eleven bits a clock. Its summary of the read word (valid,
 owner, age, state, hit) goes north in the RC clock and is registered in the victim
-search, so the V1 cone starts from registers beside it. The parity check of the V1
-word and the full flag of the age buffer come from registers. The one wide exception
-is the tag of the held word (30 bits a way), from which V2 takes the victim's tag for
-the response.
+search, so the V1 cone starts from registers beside it. The parity flag of the word
+entering V1 goes north in the next clock and is registered there for all ways at once,
+and the full flag of the age buffer comes from a register. The one wide exception is
+the tag of the held word (30 bits a way), from which V2 takes the victim's tag for the
+response. What V2 sends back (the new line, the way masks, the entry request) is
+formed from registers in the north band alone, so no value travels north and back
+south within one clock.
 
 Tag word
 --------
@@ -98,9 +101,14 @@ bank command queue          8            requests issued whose command (if any) 
                                          bank has not yet taken
 ==========================  ===========  ==============================================
 
-The two queue counters are registers and see a pop one clock late. This costs nothing
-with credits in hand and ``bank_ready`` high, because five requests are then in flight
-at most and the queues drain one entry a clock.
+The counters are registers, and so are the two room flags that issue reads. Each flag
+is decided from its counter's value after the edge. The fill counter holds the fill
+entries and a reservation for every lookup from IS to V1, which a lookup gives back
+when it leaves V1 without a write. A command that the bank takes is registered at the
+south port first, so the bank counter sees the take a clock after it happens. This
+costs nothing with credits in hand and ``bank_ready`` high, because a request then
+stays counted for five clocks in the response counter and seven in the bank counter,
+below the limit of 8 in both.
 
 Latency
 ~~~~~~~
@@ -150,9 +158,18 @@ most one slot matches and the selection is a plain AND-OR.
 The set compares do not wait for the lookup's read. They are made in the RAM clock,
 against the lookup then in the IS register, for the entries, slots and write in flight
 as they will stand after the edge. An entry or slot created at that edge is compared
-against the set of the V2 lookup that creates it. Only the final AND with the valid
-bits, which removes entries that drain or die at the edge, is left in RC. This keeps
-the broadcast set off the path from the macro's read data.
+against the set of the V2 lookup that creates it. Each slice registers its own fill
+slot matches with the slots' valid bits already applied, so the slot that issues at
+that edge drops out there. For age entries only the final AND with the valid bits,
+which removes entries that drain or die at the edge, is left in RC. The write in flight
+is compared without the slot choice. The fill buffer registers the head slot against
+the set in IS once for all ways, each slice registers its drain candidate, and the
+slot registers tell which of the two is in flight. This keeps the broadcast set and
+the issue decision off the path from the macro's read data.
+
+The parity of the read word is registered at RC beside it. Age entries always have
+good parity and each fill slot keeps a flag for its word (see Fill buffer), so only the
+macro's word needs a parity tree, and a forwarded word only selects a flag.
 
 V1 forwarding
 ~~~~~~~~~~~~~
@@ -177,12 +194,13 @@ it hit way 3. B's command is on the port eight cycles after its flit.
 Age buffer
 ----------
 
-Each way has four entries of set (11 bits), new word (39), valid, and the fill slot
-that the entry waits for (one-hot, 5 bits). A ``RD`` hit, or a
-``WR`` hit on a line already in M, whose age is not 0 makes an entry in V2 with the
-word at age 0. The entry goes into the lowest free place. When all four are valid at
-that clock the update is dropped, the response carries the flag and ``DROP_COUNT`` adds
-one.
+Each way has four entries of set (11 bits), new word (37, since its age bits are
+always 0 and are not stored), valid, and the fill slot that the entry waits for
+(one-hot, 5 bits). A ``RD`` hit, or a ``WR`` hit on a line already in M, whose age is
+not 0 makes an entry in V2 with the word at age 0. The entry goes into the lowest free
+place. When all four are valid at that clock the update is dropped, the response
+carries the flag and ``DROP_COUNT`` adds one. The hit way's slice decides this itself,
+and the victim search reads the full flags only for the flag and the forwarded age.
 
 The rules that keep the macro equal to the request-order state:
 
@@ -225,7 +243,10 @@ the counter is full. With one fill per three lookups this gives three lookups in
 clocks, 0.75 lookups per clock.
 
 ``ERR_INJECT`` inverts the parity bit of the next fill's new word (only the allocated
-way's word), and that fill clears it.
+way's word), and that fill clears it. Only a lookup without a parity error forms a
+fill, and every new word keeps the parity of the word it came from, so a fill word is
+odd only where ``ERR_INJECT`` made it so. Each fill slot keeps that as a flag beside
+the word.
 
 Queues
 ------
@@ -250,14 +271,17 @@ Configuration
 -------------
 
 A configuration request or reserved opcode at the candidate position waits until no
-request is in the IS, RAM, RC or V1 registers. Its access then takes two clocks. The
-monitor's addresses go out on its configuration port (``cfg_valid`` in the first clock,
-``cfg_done`` in the second). ``DROP_COUNT`` and ``ERR_INJECT`` are here, and any other
-address is refused. The request issues at the end of the second clock without a slot and
-carries its result to the response. Its epoch bit is the monitor's ``cfg_epoch`` for
-the monitor's registers and the answer's ``out_epoch`` otherwise, and its quota
-generation bit is sampled in the access clock. Lookups behind it issue from the next
-clock on. The monitor's range is 0x00 to 0x02, 0x04, 0x08 to 0x1F and 0x80 to 0xFF.
+request is in the IS, RAM, RC or V1 registers. Its access then takes three clocks. The
+address and data are loaded in the first and hold still from then on, and the
+monitor's addresses go out on its configuration port (``cfg_valid`` in the second
+clock, ``cfg_done`` in the third). The monitor checks a write in the first clock, from
+the steady address and data, and applies it in the second. ``DROP_COUNT`` and
+``ERR_INJECT`` are here, and any other address is refused. The request issues at the end
+of the third clock without a slot and carries its result to the response. Its epoch
+bit is the monitor's ``cfg_epoch`` for the monitor's registers and the answer's
+``out_epoch`` otherwise, and its quota generation bit is sampled in the access clock
+(the second). Lookups behind it issue from the next clock on. The monitor's range is
+0x00 to 0x02, 0x04, 0x08 to 0x1F and 0x80 to 0xFF.
 
 Initialization
 --------------
@@ -269,6 +293,52 @@ from then on. Every control register (valid bits, pointers, counters, state) has
 synchronous reset, and data registers have none. Register banks that load under an
 enable (queue entries, held read words, fill slots, age entries) sit behind clock gates.
 
+Timing
+------
+
+The north band holds issue, the queues, the victim search, the fill buffer's control and
+most of each slice, since only the registers on a macro's pins stay in the channel
+beside it. A wire from the band to a far channel takes a good part of a clock. So we
+keep such a wire at one end of a clock, with little logic on the other side of it, and
+no value goes from a slice to the band and back to a slice within one clock. The
+structures below follow from that, or shorten the deepest cones of the monitor.
+
+===============================  ===========================================================
+Path                             Structure
+===============================  ===========================================================
+parity of the held word into     Each slice sends its parity flag north in the V1 clock
+every V2 decision                and the victim search registers the OR of all 12. The read
+                                 word's parity is registered at RC, and fill slots keep a
+                                 flag, so the flag is only selected in V1.
+age buffer full flag into the    The hit way's slice makes the entry only where it has a
+entry request                    free place. The victim search reads the flags for the drop
+                                 flag and the forwarded age alone.
+hit way's state and age into     Registered at V1 (``v1_hit``, ``v1_hit_state``,
+the state write and entry        ``v1_hit_age``), so the fill decision is a few gates.
+fill slot valid bits into the    Each slice registers its slot matches with the valid bits
+read word select                 applied (``fill_match_ram``).
+set of the write in flight       Registered without the slot choice, so issue stays off it
+                                 (see RC forwarding).
+``bank_ready`` and the queue     The take is registered at the port, and issue reads room
+counters into issue              flags that are registers.
+over-quota rule in V1            Tested on the partitions (any is over its quota) rather
+                                 than on the 12 ways it selects.
+fixed-quota check of a           Made in the setup clock of the access from the steady
+``FIXED`` write                  address and data, with the sum of the enabled quotas
+                                 registered. Configuration takes one clock more.
+shadow buffer forwarding         The compares with the inserted and stored entries run side
+                                 by side, and a registered miss flag leaves one AND-OR
+                                 between the buffer, the macro word and the update.
+allocator compare                The best candidate sits behind a clock gate, so the
+                                 compare ends at one enable.
+===============================  ===========================================================
+
+Note that synthesis sizes every path to meet the clock it is given and no more, so its
+estimate shows close to zero slack for any version of this RTL. Built for a clock 160
+ps shorter, the same RTL still meets it, so the estimate's slack is not a measure of
+the RTL's margin. Margin for layout has to be asked of synthesis through its
+constraints.
+
 Flops
 -----
 
@@ -278,30 +348,32 @@ The bus registers and the monitor are listed for the total.
 =======================  =========  =======  ================================================
 Module                   Instances  Flops    Main parts
 =======================  =========  =======  ================================================
-``way_slice``            12         6,492    541 each: age buffer 224, fill slots 200,
-                                             held words at RC and V1 78, slot registers
-                                             and compares 27
+``way_slice``            12         6,516    543 each: age buffer 216, fill slots 205,
+                                             held words and read parity 79, slot
+                                             registers and compares 32
 ``request_queue``        1          1,150    front register and 15 entries of 60 bits, RX
                                              register, history of two requests
 ``response_queue``       1          565      8 flits, port register, credits
 ``request_pipe``         1          266      request fields from IS to V2
-``victim_select``        1          275      way summaries at RC and at V1, victim tag,
-                                             result
-``bank_queue``           1          230      port register and 7 entries
-``fill_buffer``          1          138      set, mask, valid and pointers of 5 slots
+``victim_select``        1          281      way summaries at RC and at V1, hit summary,
+                                             parity flag, victim tag, result
+``bank_queue``           1          231      port register, 7 entries, take register
+``fill_buffer``          1          131      set, mask, valid and pointers of 5 slots,
+                                             head match
 ``config_registers``     1          115      ``DROP_COUNT``, access and result registers
 ``init_sequencer``       1          12
-``issue_control``        1          8        response and bank counters
+``issue_control``        1          14       fill, response and bank counters, room
+                                             flags
 ``sync_2ff``             1          2
-Tag pipeline                        9,253
+Tag pipeline                        9,283
 ``bus_register``         2          1,152
-``utility_monitor``      1          4,396
-Block                               14,801
+``utility_monitor``      1          4,400
+Block                               14,835
 =======================  =========  =======  ================================================
 
-The block has about 4,500 flops more than the specification's budget of 10,300. In the
+The block has about 4,550 flops more than the specification's budget of 10,300. In the
 tag pipeline the way slices take most of them, because the fill words live there (five
-slots of 39 bits a way, 2,340 flops in all). The synthesis gives 49,800 cells and
-8,100 um2 of cell area, before placement adds its buffers, against about 50,000 placed
+slots of 39 bits a way, 2,340 flops in all). The synthesis gives 48,300 cells and
+7,880 um2 of cell area, before placement adds its buffers, against about 50,000 placed
 cells and 8,700 um2 in the budget. A ``QUEUE_DEPTH`` of 8 saves about 500 flops and
 1,000 cells. All these figures are estimates until the first layout.

@@ -14,7 +14,7 @@ module bank_queue #(
     output reg [10:0] bank_set,
     output reg [3:0]  bank_way,
     output reg [7:0]  bank_txn,
-    output            taken,
+    output reg        taken,
     output            released,
 
     input             v2_valid,
@@ -100,7 +100,6 @@ module bank_queue #(
     assign port_load = ~bank_valid | bank_ready;
     assign pop = port_load & ~empty;
     assign push = new_command & ~(port_load & empty);
-    assign taken = bank_valid & bank_ready;
 
     integer item;
 
@@ -154,6 +153,16 @@ module bank_queue #(
 
     // Port register
     assign port_entry = empty ? new_entry : head_entry;
+
+    // A taken command is counted out one clock late, so that bank_ready reaches only
+    // registers here at the port.
+    always @(posedge clk) begin
+        if (rst) begin
+            taken <= 1'b0;
+        end else begin
+            taken <= bank_valid & bank_ready;
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin

@@ -1,9 +1,9 @@
 // Configuration requests and the pipeline's own registers.
 // A configuration request (or a reserved opcode) starts only when every earlier request
-// has passed V2. Its access takes two clocks: the monitor's registers are read or
-// written through its configuration port, DROP_COUNT and ERR_INJECT are here, and any
-// other address is an error. The request then issues and carries the result to its
-// response, which the result registers hold until then.
+// has passed V2. Its access takes three clocks: the address and data are set up, the
+// monitor's registers are read or written through its configuration port, DROP_COUNT and
+// ERR_INJECT are here, and any other address is an error. The request then issues and
+// carries the result to its response, which the result registers hold until then.
 module config_registers (
     input             clk,
     input             rst,
@@ -36,8 +36,9 @@ module config_registers (
 );
 
     localparam STATE_IDLE = 2'd0;
-    localparam STATE_ACCESS = 2'd1;
-    localparam STATE_DONE = 2'd2;
+    localparam STATE_SETUP = 2'd1;
+    localparam STATE_ACCESS = 2'd2;
+    localparam STATE_DONE = 2'd3;
 
     localparam ADDR_DROP_COUNT = 8'h03;
     localparam ADDR_ERR_INJECT = 8'h05;
@@ -64,6 +65,8 @@ module config_registers (
     assign idle = (state == STATE_IDLE);
     assign ready = (state == STATE_DONE);
 
+    // The monitor checks a write in the setup clock, from the address and data that hold
+    // still from then on, so cfg_valid follows one clock after the request is taken.
     always @(posedge clk) begin
         if (rst) begin
             state <= STATE_IDLE;
@@ -72,9 +75,13 @@ module config_registers (
             case (state)
                 STATE_IDLE: begin
                     if (permit) begin
-                        state <= STATE_ACCESS;
+                        state <= STATE_SETUP;
                     end
-                    cfg_valid <= permit & cand_config & monitor_addr;
+                    cfg_valid <= 1'b0;
+                end
+                STATE_SETUP: begin
+                    state <= STATE_ACCESS;
+                    cfg_valid <= access_monitor;
                 end
                 STATE_ACCESS: begin
                     state <= STATE_DONE;

@@ -18,22 +18,19 @@ module fill_buffer #(
     output reg [10:0]           head_set,
     output reg [11:0]           head_mask,
 
-    output reg [2:0]            count,
     output                      empty,
+    output reg [FILL_DEPTH-1:0] valid,
 
     input      [10:0]           is_set,
-    output                      head_match_is,
+    output     [FILL_DEPTH-1:0] match_is,
     output                      v1_match_is,
-    output     [FILL_DEPTH-1:0] match_ram,
+    output reg                  head_match_ram,
     input      [10:0]           v1_set,
     output     [FILL_DEPTH-1:0] match_v1
 );
 
-    reg  [FILL_DEPTH-1:0]    valid;
     reg  [11*FILL_DEPTH-1:0] sets;
     reg  [12*FILL_DEPTH-1:0] masks;
-    wire [FILL_DEPTH-1:0]    equal_is;
-    reg  [FILL_DEPTH-1:0]    equal_ram;
 
     integer slot;
 
@@ -43,7 +40,6 @@ module fill_buffer #(
             valid <= {FILL_DEPTH{1'b0}};
             head <= {{(FILL_DEPTH-1){1'b0}}, 1'b1};
             tail <= {{(FILL_DEPTH-1){1'b0}}, 1'b1};
-            count <= 3'd0;
         end else begin
             valid <= (valid & ~({FILL_DEPTH{issue}} & head)) | ({FILL_DEPTH{form}} & tail);
             if (issue) begin
@@ -52,7 +48,6 @@ module fill_buffer #(
             if (form) begin
                 tail <= {tail[FILL_DEPTH-2:0], tail[FILL_DEPTH-1]};
             end
-            count <= count + form - issue;
         end
     end
 
@@ -77,25 +72,23 @@ module fill_buffer #(
 
     assign empty = ~|valid;
 
-    // Waiting slots of the set in V2
+    // Slots of the set in IS, for the slices' forwarding at RC, and waiting slots of the
+    // set in V2
     genvar index;
     generate
         for (index = 0; index < FILL_DEPTH; index = index + 1) begin : gen_match
-            assign equal_is[index] = (sets[11*index +: 11] == is_set);
+            assign match_is[index] = (sets[11*index +: 11] == is_set);
             assign match_v1[index] = valid[index] & ~(issue & head[index]) & (sets[11*index +: 11] == v1_set);
         end
     endgenerate
 
-    // Slots of the set in RC. We compare a clock ahead, against the lookup in the IS
-    // register and the slot that V2 fills at the edge, to keep the set's wide fan-out
-    // off the read path.
     assign v1_match_is = (v1_set == is_set);
-    assign head_match_is = |(head & equal_is);
 
+    // The head slot against the set in IS, for a fill that issues in this clock. It is
+    // registered here, once for all ways, and the slices' slot registers tell whether
+    // that fill took them.
     always @(posedge clk) begin
-        equal_ram <= ({FILL_DEPTH{form & v1_match_is}} & tail) | (~({FILL_DEPTH{form}} & tail) & equal_is);
+        head_match_ram <= |(head & match_is);
     end
-
-    assign match_ram = valid & equal_ram;
 
 endmodule

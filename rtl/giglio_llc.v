@@ -101,11 +101,11 @@ module giglio_llc #(
     wire [FILL_DEPTH-1:0] fill_head;
     wire [10:0]           fill_head_set;
     wire [11:0]           fill_head_mask;
-    wire [2:0]            fill_count;
     wire                  fill_empty;
-    wire [FILL_DEPTH-1:0] fill_match_ram;
-    wire                  fill_head_match_is;
+    wire [FILL_DEPTH-1:0] fill_valid;
+    wire [FILL_DEPTH-1:0] fill_match_is;
     wire                  v1_match_is;
+    wire                  fill_head_match_ram;
     wire [FILL_DEPTH-1:0] fill_match_v1;
 
     // Victim search
@@ -232,12 +232,10 @@ module giglio_llc #(
         .cand_op        (cand_op),
         .cand_same_set1 (cand_same_set1),
         .is_lookup      (is_lookup),
-        .ram_lookup     (ram_lookup),
-        .rc_lookup      (rc_lookup),
         .v1_lookup      (v1_lookup),
         .pipe_busy      (pipe_busy),
-        .fill_count     (fill_count),
         .fill_empty     (fill_empty),
+        .fill_form      (fill_form),
         .config_idle    (config_idle),
         .config_ready   (config_ready),
         .config_permit  (config_permit),
@@ -309,12 +307,13 @@ module giglio_llc #(
                 .fill_head          (fill_head),
                 .fill_head_set      (fill_head_set),
                 .fill_head_way      (fill_head_mask[way]),
-                .is_set             (is_set),
-                .fill_head_match_is (fill_head_match_is),
-                .v1_match_is        (v1_match_is),
                 .ram_lookup         (ram_lookup),
                 .ram_tag            (ram_tag),
-                .fill_match_ram     (fill_match_ram),
+                .is_set             (is_set),
+                .v1_match_is        (v1_match_is),
+                .fill_valid         (fill_valid),
+                .fill_match_is      (fill_match_is),
+                .head_match_ram     (fill_head_match_ram),
                 .read_valid         (way_valid[way]),
                 .read_owner         (way_owner[3*way +: 3]),
                 .read_age           (way_age[2*way +: 2]),
@@ -322,7 +321,7 @@ module giglio_llc #(
                 .read_hit           (way_hit[way]),
                 .rc_lookup          (rc_lookup),
                 .rc_forward         (rc_forward),
-                .v1_parity_error    (way_parity_error[way]),
+                .held_parity_error  (way_parity_error[way]),
                 .age_full           (way_age_full[way]),
                 .v1_set             (v1_set),
                 .fill_form          (fill_form),
@@ -331,6 +330,7 @@ module giglio_llc #(
                 .fill_match_v1      (fill_match_v1),
                 .alloc_way          (alloc_ways[way]),
                 .new_line           (new_line),
+                .error_inject       (error_inject),
                 .aging              (aging),
                 .aging_base         (aging_base),
                 .state_write_way    (state_write_ways[way]),
@@ -345,24 +345,24 @@ module giglio_llc #(
     fill_buffer #(
         .FILL_DEPTH (FILL_DEPTH)
     ) u_fill (
-        .clk           (clk),
-        .rst           (rst),
-        .form          (fill_form),
-        .form_set      (v1_set),
-        .form_mask     (fill_mask),
-        .tail          (fill_tail),
-        .issue         (issue_fill),
-        .head          (fill_head),
-        .head_set      (fill_head_set),
-        .head_mask     (fill_head_mask),
-        .count         (fill_count),
-        .empty         (fill_empty),
-        .is_set        (is_set),
-        .head_match_is (fill_head_match_is),
-        .v1_match_is   (v1_match_is),
-        .match_ram     (fill_match_ram),
-        .v1_set        (v1_set),
-        .match_v1      (fill_match_v1)
+        .clk            (clk),
+        .rst            (rst),
+        .form           (fill_form),
+        .form_set       (v1_set),
+        .form_mask      (fill_mask),
+        .tail           (fill_tail),
+        .issue          (issue_fill),
+        .head           (fill_head),
+        .head_set       (fill_head_set),
+        .head_mask      (fill_head_mask),
+        .empty          (fill_empty),
+        .valid          (fill_valid),
+        .is_set         (is_set),
+        .match_is       (fill_match_is),
+        .v1_match_is    (v1_match_is),
+        .head_match_ram (fill_head_match_ram),
+        .v1_set         (v1_set),
+        .match_v1       (fill_match_v1)
     );
 
     // Victim search

@@ -17,13 +17,11 @@ module issue_control #(
     input        cand_same_set1,
 
     input        is_lookup,
-    input        ram_lookup,
-    input        rc_lookup,
     input        v1_lookup,
     input        pipe_busy,
 
-    input  [2:0] fill_count,
     input        fill_empty,
+    input        fill_form,
 
     input        config_idle,
     input        config_ready,
@@ -39,18 +37,17 @@ module issue_control #(
     output       issue_request
 );
 
+    reg  [3:0] fill_pending;
     reg  [3:0] response_pending;
     reg  [3:0] bank_pending;
-    wire [3:0] fill_pending;
-    wire       fill_room;
-    wire       result_room;
+    wire [3:0] fill_next;
+    wire [3:0] response_next;
+    wire [3:0] bank_next;
+    wire       lookup_no_write;
+    reg        fill_room;
+    reg        result_room;
     wire       cand_lookup;
     wire       hold;
-
-    // Room for every operation in flight
-    assign fill_pending = {1'b0, fill_count} + is_lookup + ram_lookup + rc_lookup + v1_lookup;
-    assign fill_room = (fill_pending < FILL_DEPTH);
-    assign result_room = (response_pending < RESPONSE_DEPTH) & (bank_pending < BANK_DEPTH);
 
     // Same-set hold
     assign cand_lookup = (cand_op < 4'd3);
@@ -65,14 +62,29 @@ module issue_control #(
     // Configuration waits for an empty pipeline
     assign config_permit = active & cand_valid & ~cand_lookup & ~pipe_busy & result_room & config_idle;
 
-    // Results in flight or queued
+    // Room for every operation in flight
+    // Fill slots are counted with a reservation for every lookup from IS to V1. A lookup
+    // gives its reservation back when it leaves V1 without a write, and a write when it
+    // issues. The room flags are registers, decided from the counts after the edge, so the
+    // slot choice starts from registers only.
+    assign lookup_no_write = v1_lookup & ~fill_form;
+    assign fill_next = fill_pending + issue_lookup - issue_fill - lookup_no_write;
+    assign response_next = response_pending + issue_request - response_sent;
+    assign bank_next = bank_pending + issue_request - bank_taken - bank_released;
+
     always @(posedge clk) begin
         if (rst) begin
+            fill_pending <= 4'd0;
             response_pending <= 4'd0;
             bank_pending <= 4'd0;
+            fill_room <= 1'b1;
+            result_room <= 1'b1;
         end else begin
-            response_pending <= response_pending + issue_request - response_sent;
-            bank_pending <= bank_pending + issue_request - bank_taken - bank_released;
+            fill_pending <= fill_next;
+            response_pending <= response_next;
+            bank_pending <= bank_next;
+            fill_room <= (fill_next < FILL_DEPTH);
+            result_room <= (response_next < RESPONSE_DEPTH) & (bank_next < BANK_DEPTH);
         end
     end
 

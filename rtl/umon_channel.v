@@ -39,6 +39,7 @@ module umon_channel (
     wire         drain_valid;
     wire [7:0]   drain_entry;
     wire         forward_hit;
+    wire         forward_miss;
     wire [251:0] forward_slots;
     wire [1:0]   buffered;
     wire         drain_now;
@@ -124,6 +125,7 @@ module umon_channel (
         .drop_part         (clear_part),
         .next_lookup_entry (read_entry),
         .lookup_hit        (forward_hit),
+        .lookup_miss       (forward_miss),
         .lookup_slots      (forward_slots),
         .count             (buffered)
     );
@@ -133,7 +135,7 @@ module umon_channel (
         .parity (read_parity)
     );
 
-    assign entry_slots = forward_hit ? forward_slots : ram_rdata[251:0];
+    assign entry_slots = forward_slots | (ram_rdata[251:0] & {252{forward_miss}});
 
     umon_entry_update u_update (
         .slots       (entry_slots),

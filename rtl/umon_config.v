@@ -1,7 +1,9 @@
 // Configuration registers of the utility monitor and their access port.
 // An access is decoded in its cfg_valid cycle and takes effect at the end of that cycle,
-// and its answer is registered for cfg_done one cycle later. Refused writes and unknown
-// addresses change nothing and answer with cfg_error and data 0.
+// and its answer is registered for cfg_done one cycle later. The check of a write is made
+// a cycle ahead, since the address and data hold still from the cycle before cfg_valid.
+// Refused writes and unknown addresses change nothing and answer with cfg_error and
+// data 0.
 module umon_config (
     input             clk,
     input             rst,
@@ -53,10 +55,12 @@ module umon_config (
     wire [39:0] fixed_merged;
     wire        fixed_too_large;
     wire        refused;
+    reg         write_refused;
     wire        write_accepted;
     wire        error;
 
     reg  [31:0] read_data;
+    reg  [6:0]  fixed_enabled;
     reg  [6:0]  fixed_total;
     integer     other;
 
@@ -77,11 +81,17 @@ module umon_config (
     assign hit_read_recency = cfg_addr[3:0];
 
     // Fixed quota check against the settings with this write in place
+    // The sum of the enabled quotas is registered. It follows a write one clock later,
+    // which is still ahead of the setup clock of the next access.
     always @* begin
-        fixed_total = 7'd0;
+        fixed_enabled = 7'd0;
         for (other = 0; other < 8; other = other + 1) begin
-            fixed_total = fixed_total + ({3'd0, fixed_value[5*other +: 4]} & {7{fixed_value[5*other+4]}});
+            fixed_enabled = fixed_enabled + ({3'd0, fixed_value[5*other +: 4]} & {7{fixed_value[5*other+4]}});
         end
+    end
+
+    always @(posedge clk) begin
+        fixed_total <= fixed_enabled;
     end
 
     assign fixed_replaced = fixed_value[5*part +: 4] & {4{fixed_value[5*part+4]}};
@@ -91,8 +101,13 @@ module umon_config (
     assign fixed_merged = (fixed_value & ~(40'h1f << (5*part))) | ({35'd0, cfg_wdata[4:0]} << (5*part));
 
     assign refused = ~writable | (is_epoch_length & (cfg_wdata < 32'd4096)) | (is_fixed & fixed_too_large);
-    assign error = cfg_write ? refused : ~known;
-    assign write_accepted = cfg_valid & cfg_write & ~refused;
+
+    always @(posedge clk) begin
+        write_refused <= refused;
+    end
+
+    assign error = cfg_write ? write_refused : ~known;
+    assign write_accepted = cfg_valid & cfg_write & ~write_refused;
 
     // Registers
     assign epoch_restart = write_accepted & is_epoch_length;
@@ -109,8 +124,11 @@ module umon_config (
             if (epoch_restart) begin
                 epoch_length <= cfg_wdata;
             end
+            // Written through a mask, as fixed_value is. A part-select write at a register
+            // index reaches the mutation netlist as a select at a negative base, and the
+            // simulator gets that select wrong.
             if (write_accepted & is_offset) begin
-                offset_value[6*part +: 6] <= cfg_wdata[5:0];
+                offset_value <= (offset_value & ~(48'h3f << (6*part))) | ({42'd0, cfg_wdata[5:0]} << (6*part));
             end
             if (write_accepted & is_fixed) begin
                 fixed_value <= fixed_merged;

@@ -23,6 +23,7 @@ module umon_writeback_buffer (
 
     input  [7:0]   next_lookup_entry,
     output         lookup_hit,
+    output reg     lookup_miss,
     output [251:0] lookup_slots,
 
     output [1:0]   count
@@ -41,6 +42,7 @@ module umon_writeback_buffer (
     wire [1:0]   dropped;
     wire [1:0]   valid_next;
     wire [1:0]   match_next;
+    wire         insert_match_lookup;
     wire [3:0]   parity_0;
     wire [3:0]   parity_1;
     reg  [1:0]   lookup_match;
@@ -110,19 +112,26 @@ module umon_writeback_buffer (
     end
 
     // Forwarding
-    assign match_next[0] = valid_next[0] & ((load[0] ? insert_entry : slot_entry_0) == next_lookup_entry);
-    assign match_next[1] = valid_next[1] & ((load[1] ? insert_entry : slot_entry_1) == next_lookup_entry);
+    // The compares with the entry being inserted and with the stored ones run side by side,
+    // and the insert only chooses between them.
+    assign insert_match_lookup = (insert_entry == next_lookup_entry);
+    assign match_next[0] = valid_next[0] & (load[0] ? insert_match_lookup : (slot_entry_0 == next_lookup_entry));
+    assign match_next[1] = valid_next[1] & (load[1] ? insert_match_lookup : (slot_entry_1 == next_lookup_entry));
 
+    // The miss is a register of its own, so the channel's choice between the buffer and
+    // the macro word is a single AND-OR from registers. At most one slot matches.
     always @(posedge clk) begin
         if (rst) begin
             lookup_match <= 2'b00;
+            lookup_miss <= 1'b1;
         end else begin
             lookup_match <= match_next;
+            lookup_miss <= ~|match_next;
         end
     end
 
     assign lookup_hit = |lookup_match;
-    assign lookup_slots = lookup_match[0] ? slot_data_0 : slot_data_1;
+    assign lookup_slots = (slot_data_0 & {252{lookup_match[0]}}) | (slot_data_1 & {252{lookup_match[1]}});
 
     assign count = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]};
 

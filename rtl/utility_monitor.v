@@ -180,6 +180,7 @@ module utility_monitor (
     way_allocator u_allocator (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (scan_en),
         .start         (epoch_end),
         .fixed         (fixed),
         .snapshot      (snapshot),

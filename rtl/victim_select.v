@@ -3,7 +3,8 @@
 // slots ahead is to the same set, its V2 result, formed in that same clock, replaces
 // them, so V1 starts from plain registers. V1 counts each partition's ways, compares
 // the counts with the quotas and forms the candidate mask of the first rule that
-// applies. V2 takes the oldest candidate and decides every change of the lookup.
+// applies, and registers the hit way's age and state and the parity flags of all ways.
+// V2 takes the oldest candidate and decides every change of the lookup.
 module victim_select (
     input              clk,
 
@@ -18,6 +19,7 @@ module victim_select (
 
     // V1
     input      [2:0]   rc_part,
+    input      [11:0]  way_parity_error,
     input      [31:0]  quota,
     input              quota_gen,
 
@@ -27,7 +29,6 @@ module victim_select (
     input      [2:0]   v1_part,
     input      [29:0]  v1_tag,
     input      [359:0] way_tag,
-    input      [11:0]  way_parity_error,
     input      [11:0]  way_age_full,
     input              error_inject,
     output     [11:0]  alloc_ways,
@@ -79,6 +80,8 @@ module victim_select (
     wire        under;
     wire        any_invalid;
     wire [11:0] candidates;
+    reg  [1:0]  hit_age;
+    reg  [1:0]  hit_state;
 
     // V1 register
     reg  [11:0] v1_valid;
@@ -90,6 +93,10 @@ module victim_select (
     reg         v1_invalid_pick;
     reg         v1_no_alloc;
     reg         v1_quota_gen;
+    reg         v1_error;
+    reg         v1_hit;
+    reg  [1:0]  v1_hit_age;
+    reg  [1:0]  v1_hit_state;
 
     // V2
     wire        error;
@@ -103,8 +110,6 @@ module victim_select (
     reg  [11:0] oldest;
     wire [11:0] victim;
     wire        alloc;
-    reg  [1:0]  hit_age;
-    reg  [1:0]  hit_state;
     reg  [1:0]  victim_state;
     reg  [29:0] victim_tag;
     wire        state_write;
@@ -212,10 +217,22 @@ module victim_select (
     assign any_invalid = ~&valid;
 
     // Rules 2 to 4
+    // A partition over its quota owns at least one way, so any over-quota partition
+    // stands for a nonempty over_ways, and the test skips the per-way select.
     assign candidates = any_invalid ? ~valid :
                         ~under ? own_ways :
-                        |over_ways ? over_ways :
+                        |over ? over_ways :
                         12'hfff;
+
+    // Age and state of the hit way, a clock ahead of the decisions that need them
+    always @* begin
+        hit_age = 2'd0;
+        hit_state = 2'd0;
+        for (way = 0; way < 12; way = way + 1) begin
+            hit_age = hit_age | (age[2*way +: 2] & {2{hit_ways[way]}});
+            hit_state = hit_state | (state[2*way +: 2] & {2{hit_ways[way]}});
+        end
+    end
 
     always @(posedge clk) begin
         v1_valid <= valid;
@@ -227,11 +244,15 @@ module victim_select (
         v1_invalid_pick <= any_invalid;
         v1_no_alloc <= no_alloc;
         v1_quota_gen <= quota_gen;
+        v1_error <= |way_parity_error;
+        v1_hit <= |hit_ways;
+        v1_hit_age <= hit_age;
+        v1_hit_state <= hit_state;
     end
 
     // V2 decisions
-    assign error = |way_parity_error;
-    assign hit = |v1_hit_ways;
+    assign error = v1_error;
+    assign hit = v1_hit;
     assign is_read = (v1_op == OP_READ);
     assign is_write = (v1_op == OP_WRITE);
     assign is_invalidate = (v1_op == OP_INVALIDATE);
@@ -269,23 +290,23 @@ module victim_select (
     assign victim_valid = alloc & ~v1_invalid_pick;
 
     always @* begin
-        hit_age = 2'd0;
-        hit_state = 2'd0;
         victim_state = 2'd0;
         victim_tag = 30'd0;
         for (way = 0; way < 12; way = way + 1) begin
-            hit_age = hit_age | (v1_age[2*way +: 2] & {2{v1_hit_ways[way]}});
-            hit_state = hit_state | (v1_state[2*way +: 2] & {2{v1_hit_ways[way]}});
             victim_state = victim_state | (v1_state[2*way +: 2] & {2{victim[way]}});
             victim_tag = victim_tag | (way_tag[30*way +: 30] & {30{victim[way]}});
         end
     end
 
-    assign state_write = v1_lookup & ~error & hit & (is_invalidate | (is_write & (hit_state != STATE_MODIFIED)));
-    assign needs_entry = v1_lookup & ~error & hit & ~state_write & (hit_age != 2'd0);
+    assign state_write = v1_lookup & ~error & hit & (is_invalidate | (is_write & (v1_hit_state != STATE_MODIFIED)));
+    assign needs_entry = v1_lookup & ~error & hit & ~state_write & (v1_hit_age != 2'd0);
+
+    // The hit way makes its entry only where it has a free place, so the full flags
+    // come here for the drop flag and the forwarded age, and never go back to the slices
+    // in this clock.
     assign hit_full = |(v1_hit_ways & way_age_full);
     assign age_dropped = needs_entry & hit_full;
-    assign age_entry_ways = {12{needs_entry & ~hit_full}} & v1_hit_ways;
+    assign age_entry_ways = {12{needs_entry}} & v1_hit_ways;
     assign state_write_ways = {12{state_write}} & v1_hit_ways;
     assign state_invalidate = is_invalidate;
 
@@ -313,7 +334,7 @@ module victim_select (
                 post_valid[way] = ~is_invalidate;
                 post_age[2*way +: 2] = 2'd0;
                 post_state[2*way +: 2] = STATE_MODIFIED;
-            end else if (age_entry_ways[way]) begin
+            end else if (age_entry_ways[way] & ~way_age_full[way]) begin
                 post_age[2*way +: 2] = 2'd0;
             end else if (aging & v1_valid[way]) begin
                 post_age[2*way +: 2] = raised_age(v1_age[2*way +: 2], aging_base);
@@ -326,7 +347,7 @@ module victim_select (
         v2_hit <= hit & ~error;
         v2_alloc <= alloc;
         v2_way <= error ? 4'd0 : encode_way(v1_hit_ways | alloc_ways);
-        v2_state <= (hit & ~error) ? hit_state : 2'd0;
+        v2_state <= (hit & ~error) ? v1_hit_state : 2'd0;
         v2_victim_valid <= victim_valid;
         v2_victim_dirty <= victim_valid & (victim_state == STATE_MODIFIED);
         v2_victim_tag <= {30{victim_valid}} & victim_tag;

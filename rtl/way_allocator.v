@@ -7,6 +7,7 @@
 module way_allocator (
     input             clk,
     input             rst,
+    input             scan_en,
 
     input             start,
     input      [39:0] fixed,
@@ -64,6 +65,7 @@ module way_allocator (
     wire [23:0] candidate_weighted;
     wire [23:0] best_weighted;
     wire        better;
+    wire        best_clk;
     wire [31:0] granted_ways;
 
     genvar other;
@@ -159,7 +161,8 @@ module way_allocator (
             end
             SEED: begin
                 if (part_free && balance != 4'd0) begin
-                    ways[4*part +: 4] <= 4'd1;
+                    // Written through a mask, for the reason given in umon_config
+                    ways <= (ways & ~(32'hf << (4*part))) | (32'h1 << (4*part));
                     balance <= balance - 4'd1;
                 end
                 part <= part + 3'd1;
@@ -246,12 +249,19 @@ module way_allocator (
         end
     end
 
-    always @(posedge clk) begin
-        if (candidate_valid & better) begin
-            best_part <= candidate_part;
-            best_step <= candidate_step;
-            best_gain <= candidate_gain;
-        end
+    // The best candidate sits behind a clock gate, so the compare ends at one enable
+    // instead of a select on every bit.
+    clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (candidate_valid & better),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+    );
+
+    always @(posedge best_clk) begin
+        best_part <= candidate_part;
+        best_step <= candidate_step;
+        best_gain <= candidate_gain;
     end
 
     // Install

@@ -22,11 +22,12 @@ module way_slice #(
 
     // RC
     input      [10:0]           is_set,
-    input                       fill_head_match_is,
     input                       v1_match_is,
+    input      [FILL_DEPTH-1:0] fill_valid,
+    input      [FILL_DEPTH-1:0] fill_match_is,
+    input                       head_match_ram,
     input                       ram_lookup,
     input      [29:0]           ram_tag,
-    input      [FILL_DEPTH-1:0] fill_match_ram,
     output                      read_valid,
     output     [2:0]            read_owner,
     output     [1:0]            read_age,
@@ -36,7 +37,7 @@ module way_slice #(
     // V1
     input                       rc_lookup,
     input                       rc_forward,
-    output reg                  v1_parity_error,
+    output reg                  held_parity_error,
     output                      age_full,
 
     // V2
@@ -47,6 +48,7 @@ module way_slice #(
     input      [FILL_DEPTH-1:0] fill_match_v1,
     input                       alloc_way,
     input      [38:0]           new_line,
+    input                       error_inject,
     input                       aging,
     input      [1:0]            aging_base,
     input                       state_write_way,
@@ -85,13 +87,16 @@ module way_slice #(
     // Fill slots
     reg  [FILL_DEPTH-1:0]    fill_cover;
     wire [39*FILL_DEPTH-1:0] fill_words;
+    wire [FILL_DEPTH-1:0]    fill_odd;
 
     // RC
     wire [AGE_DEPTH-1:0]  age_equal_is;
+    reg                   drain_match;
     reg  [AGE_DEPTH-1:0]  age_equal_ram;
     wire [AGE_DEPTH-1:0]  age_match;
+    reg  [FILL_DEPTH-1:0] fill_match_ram;
     wire [FILL_DEPTH-1:0] fill_match;
-    reg                   flight_match;
+    wire                  flight_match;
     reg  [38:0]           age_match_word;
     reg  [38:0]           fill_match_word;
     wire                  use_age;
@@ -100,6 +105,7 @@ module way_slice #(
     wire                  use_read;
     wire [38:0]           lookup_word;
     reg  [38:0]           rc_word;
+    reg                   rc_odd;
     wire                  rc_clk;
 
     // V1
@@ -220,7 +226,24 @@ module way_slice #(
 
     always @(posedge clk) begin
         age_equal_ram <= (age_create & {AGE_DEPTH{v1_match_is}}) | (~age_create & age_equal_is);
-        flight_match <= ~init_write & ~issue_lookup & ((issue_fill & fill_head_way) ? fill_head_match_is : drain & |(drain_pick & age_equal_is));
+        drain_match <= |(drain_pick & age_equal_is);
+    end
+
+    // The write in flight is the one in the slot registers. Its compare is registered
+    // without the slot choice (the fill buffer's for a fill, ours for a drain), and the
+    // slot registers tell which of the two applies, so issue stays off these paths.
+    assign flight_match = (|slot_fill & head_match_ram) | (|slot_age & drain_match);
+
+    // The fill slots are matched here as they will stand after the edge, with their valid
+    // bits: the slot that V2 fills there matches by the set in V2, and the head slot that
+    // issues there drops out. So the read path starts from registers beside the macro.
+    always @(posedge clk) begin
+        if (rst) begin
+            fill_match_ram <= {FILL_DEPTH{1'b0}};
+        end else begin
+            fill_match_ram <= ({FILL_DEPTH{fill_form & v1_match_is}} & fill_tail)
+                            | (~({FILL_DEPTH{fill_form}} & fill_tail) & fill_valid & ~({FILL_DEPTH{issue_fill}} & fill_head) & fill_match_is);
+        end
     end
 
     assign age_match = age_valid & age_equal_ram;
@@ -253,8 +276,12 @@ module way_slice #(
         .gated_clk   (rc_clk)
     );
 
+    // Parity of the read word, from the source it came from. Age entries are always
+    // even and each fill slot has its flag, so only the macro word needs a parity tree,
+    // which runs beside the forwarding select.
     always @(posedge rc_clk) begin
         rc_word <= lookup_word;
+        rc_odd <= (use_read & ^read_word) | (use_fill & |(fill_match & fill_odd)) | (use_flight & |(slot_fill & fill_odd));
     end
 
     // Summary for the victim search, which registers it
@@ -291,16 +318,15 @@ module way_slice #(
         v1_word <= held_next;
     end
 
-    // Parity of the held word. An age entry's word always has good parity, because only
-    // a lookup without a parity error makes one, so only the fill word needs its own
-    // check. This leaves the late forwarding select a single bit to steer.
-    always @(posedge clk) begin
+    // Parity of the word entering V1. The victim search registers it for all 12 ways
+    // together, so that V2 starts from one register in its own band.
+    always @* begin
         if (rc_forward & fresh_fill) begin
-            v1_parity_error <= ^fresh_fill_word;
+            held_parity_error = |(fill_odd & fresh_slot);
         end else if (rc_forward & fresh_entry) begin
-            v1_parity_error <= 1'b0;
+            held_parity_error = 1'b0;
         end else begin
-            v1_parity_error <= ^rc_word;
+            held_parity_error = rc_odd;
         end
     end
 
@@ -333,10 +359,14 @@ module way_slice #(
     assign v1_tag = v1_word[29:0];
 
     // Fill slots
+    // Only a lookup without a parity error makes a fill or an age entry, and every new
+    // word keeps the parity of the word it came from, so a stored word can be odd only
+    // where ERR_INJECT made it so. Each slot keeps that as a flag.
     generate
         for (index = 0; index < FILL_DEPTH; index = index + 1) begin : gen_fill
             wire        fill_clk;
             reg  [38:0] word;
+            reg         odd;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -347,9 +377,11 @@ module way_slice #(
 
             always @(posedge fill_clk) begin
                 word <= new_word;
+                odd <= alloc_way & error_inject;
             end
 
             assign fill_words[39*index +: 39] = word;
+            assign fill_odd[index] = odd;
         end
     endgenerate
 
@@ -363,14 +395,16 @@ module way_slice #(
     end
 
     // Age entries
+    // A hit whose four places are all taken gets no entry, since free_pick is then zero.
     assign age_create = {AGE_DEPTH{age_entry_way}} & free_pick;
     assign age_drain = {AGE_DEPTH{drain}} & drain_pick;
 
+    // An entry's word is at age 0, so its age bits are not stored.
     generate
         for (index = 0; index < AGE_DEPTH; index = index + 1) begin : gen_age
             wire        age_clk;
             reg  [10:0] set;
-            reg  [38:0] word;
+            reg  [36:0] word;
 
             assign age_kill[index] = fill_form & fill_way & (set == v1_set);
 
@@ -383,11 +417,11 @@ module way_slice #(
 
             always @(posedge age_clk) begin
                 set <= v1_set;
-                word <= word_age_zero;
+                word <= {word_age_zero[38], word_age_zero[35:0]};
             end
 
             assign age_sets[11*index +: 11] = set;
-            assign age_words[39*index +: 39] = word;
+            assign age_words[39*index +: 39] = {word[36], 2'b00, word[35:0]};
         end
     endgenerate
 
@@ -416,7 +450,7 @@ module way_slice #(
             fresh_entry <= 1'b0;
         end else begin
             fresh_fill <= fill_form & fill_way;
-            fresh_entry <= age_entry_way;
+            fresh_entry <= |age_create;
         end
     end
 
