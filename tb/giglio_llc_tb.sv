@@ -5,7 +5,6 @@ module giglio_llc_tb;
   import llc_tb_pkg::*;
   import llc_ref_pkg::*;
 
-  localparam int QUEUE_ENTRIES = 16;
   localparam int INIT_CYCLES = 2048;
   localparam int RESET_CYCLES = 16;
 
@@ -103,7 +102,7 @@ module giglio_llc_tb;
     .scan_out   (scan_out)
   );
 
-  llc_mesh_stop #(.QUEUE_ENTRIES(QUEUE_ENTRIES)) mesh (
+  llc_mesh_stop mesh (
     .clk        (clk),
     .reset      (mesh_reset),
     .req_valid  (req_valid),
@@ -176,6 +175,11 @@ module giglio_llc_tb;
   bit [40:0] watch_line = '0;
   bit watch_enable = 1'b0;
 
+  // response bits that a directed case states for one of its requests
+  bit [63:0] expect_mask [256];
+  bit [63:0] expect_value [256];
+  string     case_name = "";
+
   // Response and command checking
 
   task automatic check_response(bit [95:0] request, longint sampled_cycle, bit [63:0] observed,
@@ -198,6 +202,13 @@ module giglio_llc_tb;
                      describe_request(request), describe_response(expected),
                      describe_response(observed)));
     end
+    if ((observed & expect_mask[request[14:7]]) != expect_value[request[14:7]]) begin
+      fail($sformatf("%s: %s answered %s, the case requires bits %h to be %h", case_name,
+                     describe_request(request), describe_response(observed),
+                     expect_mask[request[14:7]], expect_value[request[14:7]]));
+    end
+    expect_mask[request[14:7]] = '0;
+    expect_value[request[14:7]] = '0;
 
     // ordering coverage
     if (request[3:0] == OP_CFG_RD && request[63:56] == REG_DROP_COUNT && last_response[55] &&
@@ -409,7 +420,7 @@ module giglio_llc_tb;
     return mesh.send_queue.size() == 0 && mesh.sent_queue.size() == 0 &&
            mesh.response_queue.size() == 0 && expected_commands.size() == 0 &&
            observed_commands.size() == 0 && bank.accepted_queue.size() == 0 &&
-           mesh.request_credits == QUEUE_ENTRIES;
+           mesh.depth_known && mesh.request_credits == mesh.queue_depth;
   endfunction
 
   task automatic wait_idle(int extra = 8);
@@ -442,6 +453,99 @@ module giglio_llc_tb;
     bank.force_ready = saved;
   endtask
 
+  // Directed cases: each starts on an idle block with bank_ready high, and sends its flits in
+  // the cycles given to at(), counted from the first.
+  typedef struct {
+    bit [7:0] txn;
+    int       offset;
+  } planned_t;
+
+  planned_t case_plan [$];
+  longint   case_start = 0;
+  bit       case_ready_saved = 1'b0;
+  int       case_set_count = 0;
+
+  // Sets that the other parts of a run leave alone and that no partition samples under the
+  // default offsets
+  function automatic int case_set();
+    case_set_count++;
+    return ((case_set_count % 32) << 6) | (51 + case_set_count / 32);
+  endfunction
+
+  task automatic begin_case(string name);
+    wait_idle();
+    case_ready_saved = bank.force_ready;
+    bank.force_ready = 1'b1;
+    gap(2);
+    case_name = name;
+    case_plan.delete();
+    case_start = cycle;
+    $display("%0t ps: case %s", $time, name);
+  endtask
+
+  task automatic at(int offset);
+    while (cycle - case_start < longint'(offset)) begin
+      @(negedge clk);
+    end
+    case_plan.push_back('{txn: next_txn, offset: offset});
+  endtask
+
+  task automatic step(int offset, bit [3:0] opcode, int set, bit [29:0] tag, int latency = 0);
+    at(offset);
+    lookup(opcode, 1, set, tag, latency);
+  endtask
+
+  // Response bits that the case states for the request just pushed
+  task automatic expect_bits(int low, int width, bit [31:0] value);
+    bit [7:0] txn;
+    txn = next_txn - 8'd1;
+    for (int b = 0; b < width; b++) begin
+      expect_mask[txn][low + b] = 1'b1;
+      expect_value[txn][low + b] = value[b];
+    end
+  endtask
+
+  // The flits must leave in the planned cycles whenever the mesh stop holds a credit for each,
+  // which it does when the case fits in the request queue.
+  task automatic end_case();
+    longint first;
+    longint seen;
+    while (mesh.send_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    first = mesh.flit_cycle[case_plan[0].txn];
+    foreach (case_plan[i]) begin
+      seen = mesh.flit_cycle[case_plan[i].txn] - first;
+      if (seen != longint'(case_plan[i].offset - case_plan[0].offset)) begin
+        if (case_plan.size() <= mesh.queue_depth) begin
+          fail($sformatf("%s: flit %0d left in cycle %0d, planned for %0d", case_name, i, seen,
+                         case_plan[i].offset));
+        end else begin
+          $display("%0t ps: %s: flit %0d left in cycle %0d, planned for %0d, with %0d flits on %0d credits",
+                   $time, case_name, i, seen, case_plan[i].offset, case_plan.size(),
+                   mesh.queue_depth);
+        end
+        break;
+      end
+    end
+    wait_idle();
+    bank.force_ready = case_ready_saved;
+    case_name = "";
+  endtask
+
+  // RD misses of new lines, 20 cycles apart, until the set is full and two more, so that the
+  // last two victims show the ages that the case left in the set
+  task automatic age_probe(int set);
+    int misses;
+    wait_idle();
+    misses = WAYS - model.valid_ways(set) + 2;
+    for (int i = 0; i < misses; i++) begin
+      lookup(OP_RD, 1, set, random_tag());
+      gap(20);
+    end
+    wait_idle();
+  endtask
+
   task automatic abandon();
     mesh.send_queue.delete();
     mesh.sent_queue.delete();
@@ -451,6 +555,8 @@ module giglio_llc_tb;
     observed_commands.delete();
     for (int i = 0; i < 256; i++) begin
       latency_kind[i] = 0;
+      expect_mask[i] = '0;
+      expect_value[i] = '0;
     end
     model.reset();
     last_response = '0;
@@ -458,7 +564,7 @@ module giglio_llc_tb;
   endtask
 
   // Pulse rst_n for the given length, with the mesh stop's own reset released mesh_skew cycles
-  // after the block's (negative: before). The fall lands at a point inside the cycle.
+  // after rst_n rises (negative: before). The fall lands at a point inside the cycle.
   task automatic pulse_reset(int low_cycles, int mesh_skew, real phase_ns, bit noise);
     @(negedge clk);
     #(phase_ns);
@@ -486,10 +592,48 @@ module giglio_llc_tb;
     @(negedge clk);
   endtask
 
+  // Reset with the two ends a clock apart. Called at a falling edge, where rst_n changes, so
+  // that the block's first edge in reset is the third rising edge after the fall and its first
+  // edge out of it the third after the rise. The mesh stop and the bank model enter and leave
+  // reset at those edges, moved by entry_skew and release_skew clocks (positive: later). With
+  // a glitch, rst_n rises for one clock and falls again for that many cycles before the release.
+  bit [1:0] ports_at_entry = '0;
+
+  task automatic drive_reset(int low_cycles, int entry_skew, int release_skew, bit parting,
+                             bit noise, int glitch_low = 0);
+    rst_n = 1'b0;
+    quiet = 1'b1;
+    quiet_from = cycle + 4;
+    resets++;
+    gap(1 + entry_skew);
+    mesh.parting_shot = parting;
+    gap(1);
+    mesh_reset = 1'b1;
+    abandon();
+    mesh.reset_noise = noise;
+    if (entry_skew < 0) begin
+      gap(-entry_skew);
+    end
+    ports_at_entry = {rsp_valid, req_credit};
+    gap(low_cycles - 2 - (entry_skew < 0 ? 0 : entry_skew) - 2);
+    mesh.reset_noise = 1'b0;
+    gap(2);
+    if (glitch_low > 0) begin
+      rst_n = 1'b1;
+      gap(1);
+      rst_n = 1'b0;
+      gap(glitch_low);
+    end
+    rst_n = 1'b1;
+    reset_rise_cycle = cycle;
+    gap(2 + release_skew);
+    mesh_reset = 1'b0;
+  endtask
+
   task automatic wait_ready();
     longint start;
     start = cycle;
-    while (quiet || mesh.request_credits == 0) begin
+    while (quiet || mesh.request_credits == 0 || !mesh.depth_known) begin
       @(negedge clk);
       if (cycle - start > longint'(INIT_CYCLES) + 400) begin
         fail("no request credit after reset");
@@ -684,6 +828,310 @@ module giglio_llc_tb;
     end
   endtask
 
+  // Cases of the protocol models (Giglio-LLC protocol models, Cases for the testbench), named
+  // there. Each comment gives the rule of the pipeline model whose removal the case exposed.
+
+  // INV of a line whose age update waits, removing that entry when its write is formed (7)
+  task automatic case_inv_behind_age();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_inv_behind_age");
+    step(0, OP_RD, t, x);
+    step(1, OP_RD, s, x);
+    step(2, OP_RD, t, y);
+    step(3, OP_INV, s, y);
+    step(4, OP_RD, t, y);
+    step(6, OP_RD, s, x);
+    step(8, OP_INV, s, x);
+    step(9, OP_RD, t, x);
+    step(11, OP_RD, s, x);
+    expect_bits(12, 1, 0);
+    step(12, OP_RD, t, x);
+    end_case();
+  endtask
+
+  // the same with WR, whose word in M carries age 0 and wins over the entry (7, 12)
+  task automatic case_wr_behind_age();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_wr_behind_age");
+    step(0, OP_RD, t, x);
+    step(1, OP_RD, s, y);
+    step(2, OP_RD, t, y);
+    step(3, OP_RD, s, y);
+    step(5, OP_WR, s, y);
+    step(7, OP_RD, s, y);
+    expect_bits(12, 1, 1);
+    expect_bits(17, 2, STATE_M);
+    step(8, OP_RD, t, x);
+    end_case();
+  endtask
+
+  // age entry made while a fill of its line waits behind writes of other ways, drained only
+  // once no write to its set and way waits (8)
+  task automatic case_age_behind_fill();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_age_behind_fill");
+    step(0, OP_RD, s, x);
+    step(1, OP_RD, t, x);
+    step(2, OP_INV, s, x);
+    step(3, OP_RD, t, y);
+    step(5, OP_RD, t, y);
+    step(7, OP_RD, s, x);
+    step(9, OP_RD, s, x);
+    end_case();
+    age_probe(s);
+  endtask
+
+  // fill of one way while an age entry of another waits, removing only the entries of the ways
+  // it writes (7)
+  task automatic case_fill_other_way();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_fill_other_way");
+    step(0, OP_RD, t, x);
+    step(1, OP_RD, s, x);
+    step(2, OP_RD, t, x);
+    step(4, OP_INV, s, y);
+    step(5, OP_RD, t, y);
+    step(7, OP_RD, s, x);
+    step(8, OP_RD, t, x);
+    step(9, OP_RD, s, x);
+    end_case();
+    age_probe(t);
+  endtask
+
+  // fill that issues at the edge where a hit makes its age entry, which must not wait for it (8)
+  task automatic case_fill_issue_age();
+    int s;
+    bit [29:0] x;
+    s = case_set();
+    x = random_tag();
+    begin_case("model_fill_issue_age");
+    step(0, OP_WR, s, x);
+    step(2, OP_RD, s, x);
+    step(5, OP_RD, s, x);
+    end_case();
+    age_probe(s);
+  endtask
+
+  // V2 to V1 forwarding and the one-clock same-set hold (3, 4)
+  task automatic case_same_set();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_same_set");
+    for (int i = 0; i < 4; i++) begin
+      step(i, OP_RD, s, x, i == 0 ? 7 : (i == 1 ? 8 : 0));
+      expect_bits(12, 1, i != 0);
+    end
+    end_case();
+    begin_case("model_same_set");
+    step(0, OP_RD, t, x, 7);
+    expect_bits(12, 1, 0);
+    for (int i = 1; i < 5; i++) begin
+      step(i, OP_RD, t, y, i == 1 ? 8 : 0);
+      expect_bits(12, 1, i != 1);
+    end
+    end_case();
+  endtask
+
+  // lookup read while a write of its set is in the IS register, forwarded from there (5)
+  task automatic case_write_in_flight();
+    int s;
+    bit [29:0] y;
+    bit [29:0] z;
+    s = case_set();
+    y = random_tag();
+    z = random_tag();
+    begin_case("model_write_in_flight");
+    step(0, OP_RD, s, y);
+    step(2, OP_RD, s, z);
+    step(4, OP_RD, s, z);
+    step(6, OP_RD, s, y);
+    step(8, OP_RD, s, y);
+    end_case();
+  endtask
+
+  // dropped age update, which must not be forwarded to the next lookup of its set (4)
+  task automatic case_drop_forward();
+    int u [4];
+    int s;
+    bit [29:0] x;
+    x = random_tag();
+    foreach (u[i]) begin
+      u[i] = case_set();
+    end
+    s = case_set();
+    wait_idle();
+    foreach (u[i]) begin
+      lookup(OP_RD, 1, u[i], x);
+      gap(20);
+    end
+    lookup(OP_RD, 1, s, x);
+    gap(20);
+    begin_case("model_drop_forward");
+    for (int i = 0; i < 4; i++) begin
+      step(i, OP_RD, u[i], x);
+    end
+    step(4, OP_RD, s, x);
+    step(5, OP_RD, u[0], x);
+    step(6, OP_RD, s, x);
+    step(7, OP_RD, u[1], x);
+    step(8, OP_RD, s, x);
+    end_case();
+    age_probe(s);
+  endtask
+
+  // fill room counted for every lookup in flight (1)
+  task automatic case_fill_room();
+    int s;
+    int t;
+    bit [29:0] x;
+    bit [29:0] y;
+    s = case_set();
+    t = case_set();
+    x = random_tag();
+    y = random_tag();
+    begin_case("model_fill_room");
+    for (int round = 0; round < 2; round++) begin
+      step(6 * round, OP_RD, t, x);
+      step(6 * round + 1, OP_RD, s, y);
+      step(6 * round + 2, OP_RD, t, y);
+      step(6 * round + 3, OP_RD, s, y);
+      step(6 * round + 4, OP_RD, t, y);
+      step(6 * round + 5, OP_RD, s, x);
+    end
+    end_case();
+  endtask
+
+  // write-back room counted for the samples in flight, sets 0 and 64 sampled by partition 0
+  // after reset (13)
+  task automatic case_sample_burst();
+    bit [29:0] x;
+    x = random_tag();
+    begin_case("model_sample_burst");
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 5; i++) begin
+        at(40 * round + i);
+        lookup(OP_RD, 0, i % 2 == 0 ? 64 : 0, x);
+      end
+    end
+    at(45);
+    config_read(REG_HITS);
+    config_read(REG_HITS + 8'd1);
+    config_read(REG_SKIP_COUNT);
+    end_case();
+  endtask
+
+  // offset write against a shadow entry filled under the old offset, which it must empty (16)
+  task automatic case_offset_clear();
+    bit [29:0] x;
+    x = random_tag();
+    begin_case("model_offset_clear");
+    at(0);
+    lookup(OP_RD, 0, 0, x);
+    config_write(REG_OFFSET, 32'd1);
+    lookup(OP_RD, 0, 1, x);
+    config_read(REG_HITS);
+    expect_bits(21, 32, 0);
+    end_case();
+    config_write(REG_OFFSET, 32'd0);
+    wait_idle();
+  endtask
+
+  // issue stopped by a low bank_ready and then by full response buffers, with the held command
+  // unchanged (link rules 3 and 5)
+  task automatic case_back_pressure();
+    int sets [$];
+    bit [29:0] tags [$];
+    for (int i = 0; i < 12; i++) begin
+      sets.push_back(case_set());
+      fill_set(sets[i], 2, 1, tags);
+    end
+    wait_idle();
+    $display("%0t ps: case model_back_pressure, %0d response buffers", $time,
+             mesh.response_buffers);
+    case_name = "model_back_pressure";
+    bank.force_ready = 1'b0;
+    bank.stall_percent = 100;
+    bank.stall_burst_percent = 0;
+    mesh.hold_max = 0;
+    for (int i = 0; i < 48; i++) begin
+      lookup(i % 3 == 2 ? OP_WR : OP_RD, i % 8, sets[i % 12],
+             i % 4 == 3 ? random_tag() : tags[2 * (i % 12) + (i / 12) % 2]);
+    end
+    gap(40);
+    bank.stall_percent = 0;
+    mesh.hold_all = 1'b1;
+    gap(40);
+    mesh.hold_all = 1'b0;
+    wait_idle();
+    case_name = "";
+  endtask
+
+  // A hit at every recency of every partition, in one shadow entry each. The offset writes
+  // empty the entries first, twelve misses fill one, and hits in the reverse order find
+  // recencies 0 to 11. The partial tags differ by construction.
+  task automatic hit_every_counter(int entry);
+    bit [29:0] tags [WAYS];
+    int set;
+    wait_idle();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      set = (entry << 6) | int'(model.offset[p]);
+      config_write(REG_OFFSET + 8'(p), 32'(model.offset[p]));
+      for (int i = 0; i < WAYS; i++) begin
+        tags[i] = random_tag();
+        tags[i][15:0] = 16'(256 * p + 16 * entry + i);
+        lookup(OP_RD, p, set, tags[i]);
+      end
+      for (int i = WAYS - 1; i >= 0; i--) begin
+        lookup(OP_RD, p, set, tags[i]);
+      end
+      throttle(4);
+    end
+    wait_idle();
+  endtask
+
+  task automatic read_every_counter();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int r = 0; r < WAYS; r++) begin
+        config_read(REG_HITS + 8'(16 * p + r));
+      end
+    end
+    wait_idle();
+  endtask
+
   // Tests
 
   task automatic test_random();
@@ -714,6 +1162,11 @@ module giglio_llc_tb;
     int set;
     int p;
     int q;
+
+    case_same_set();
+    case_write_in_flight();
+    case_fill_room();
+
     for (int round = 0; round < 3; round++) begin
       for (int kind = 0; kind < 14; kind++) begin
         set = (round == 1) ? ((kind << 6) | 3) : ('h200 + 16 * kind + round);
@@ -822,6 +1275,38 @@ module giglio_llc_tb;
     wait_idle();
   endtask
 
+  // An age entry that drains in the slot right behind a lookup of its set reaches that lookup
+  // as the write in flight. For each way, four hits make four entries while lookups keep every
+  // macro busy, three idle slots drain the first three, and the fourth drains right behind a
+  // miss in its set. The ways below in that set are at age 0 and those above at 2, so the miss
+  // takes this way only if it saw the age from before the hit.
+  task automatic drain_behind_lookup();
+    int sets [4];
+    int first [4];
+    bit [29:0] lines [$];
+    for (int way = 0; way < WAYS; way++) begin
+      lines.delete();
+      foreach (sets[k]) begin
+        sets[k] = case_set();
+        first[k] = lines.size();
+        fill_set(sets[k], k == 3 ? WAYS : way + 1, 1, lines);
+      end
+      for (int w = 0; w < way; w++) begin
+        lookup(OP_RD, 1, sets[3], lines[first[3] + w]);
+      end
+      begin_case($sformatf("age entry drained behind a lookup, way %0d", way));
+      foreach (sets[k]) begin
+        step(k, OP_RD, sets[k], lines[first[k] + way]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        at(4 + i);
+        lookup(OP_RD, 0, busy_sets[2 * (i % 6)], busy_tags[2 * (i % 6)]);
+      end
+      step(15, OP_RD, sets[3], random_tag());
+      end_case();
+    end
+  endtask
+
   // Misses with fresh tags, sent back to back, until the watched line has left its set.
   task automatic evict_watched(int set, int partition, int limit);
     int count_before;
@@ -858,8 +1343,16 @@ module giglio_llc_tb;
     int installs;
     int dirty_before;
 
+    case_inv_behind_age();
+    case_wr_behind_age();
+    case_age_behind_fill();
+    case_fill_other_way();
+    case_fill_issue_age();
+    case_drop_forward();
+
     make_busy_lines('h408);
     prime_busy_lines();
+    drain_behind_lookup();
 
     // buffered age update, then a state write of the same line, then its eviction
     for (int round = 0; round < 4; round++) begin
@@ -1034,6 +1527,9 @@ module giglio_llc_tb;
     int sampled_cycles;
     int skips_before;
 
+    case_offset_clear();
+    case_sample_burst();
+
     // offset change with a tag recorded under the old offset
     for (int round = 0; round < 3; round++) begin
       t = random_tag();
@@ -1123,6 +1619,8 @@ module giglio_llc_tb;
     if (model.count_skips == 0) begin
       fail("no sample was skipped in a stream where every lookup is sampled");
     end
+
+    hit_every_counter(21);
 
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int r = 0; r < WAYS; r++) begin
@@ -1300,8 +1798,11 @@ module giglio_llc_tb;
     bank.stall_burst_max = 30;
     random_traffic(300);
 
+    mesh.add_buffers(1);
+    case_back_pressure();
+
     // more credits, long stalls and configuration in mid-traffic
-    mesh.add_buffers(7);
+    mesh.add_buffers(6);
     mesh.hold_max = 12;
     bank.stall_percent = 40;
     bank.stall_burst_percent = 4;
@@ -1474,14 +1975,28 @@ module giglio_llc_tb;
     end
   endtask
 
-  task automatic traffic_then_reset(int mesh_skew);
-    real phase;
+  // model_reset_release_skew: rst_n falls with requests in the queue, in the pipeline and in
+  // the response queue and a bank command held by a low bank_ready, and the mesh stop leaves
+  // reset a clock before or after the block
+  task automatic traffic_then_reset(int release_skew);
+    int stall_saved;
     random_traffic(stimulus.range(150, 450));
-    phase = period_ns * real'(stimulus.below(90)) / 100.0;
-    $display("%0t ps: rst_n pulse of %0d cycles, mesh stop released %0d cycle %0s the block",
-             $time, RESET_CYCLES, mesh_skew < 0 ? -mesh_skew : mesh_skew,
-             mesh_skew < 0 ? "before" : "after");
-    pulse_reset(RESET_CYCLES, mesh_skew, phase, 1'b1);
+    hit_every_counter(9);
+    hit_every_counter(10);
+    stall_saved = bank.stall_percent;
+    bank.stall_percent = 100;
+    mesh.hold_all = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      random_request();
+    end
+    gap(40);
+    $display("%0t ps: rst_n low for %0d cycles with %0d requests unanswered and bank_valid %0d, bank_ready %0d, mesh stop released %0d cycle %0s the block",
+             $time, RESET_CYCLES, mesh.sent_queue.size() + mesh.send_queue.size(), bank_valid,
+             bank_ready, release_skew < 0 ? -release_skew : release_skew,
+             release_skew < 0 ? "before" : "after");
+    drive_reset(RESET_CYCLES, 0, release_skew, 1'b0, 1'b1);
+    mesh.hold_all = 1'b0;
+    bank.stall_percent = stall_saved;
 
     // junk during initialization, then the first access in the first cycle it is allowed
     mesh.init_noise = 1'b1;
@@ -1531,6 +2046,37 @@ module giglio_llc_tb;
     end
   endtask
 
+  // Hits to primed lines of sets apart, one a cycle, until a response and a request credit are
+  // both on the ports, then a reset whose two ends enter a clock apart
+  task automatic stream_then_reset(int entry_skew);
+    int sets [$];
+    bit [29:0] tags [$];
+    longint start;
+    bank.force_ready = 1'b1;
+    mesh.hold_max = 0;
+    for (int i = 0; i < 16; i++) begin
+      sets.push_back(case_set());
+      fill_set(sets[i], 1, 1, tags);
+    end
+    for (int i = 0; i < 16; i++) begin
+      lookup(OP_RD, 1, sets[i], tags[i]);
+    end
+    wait_idle();
+    for (int i = 0; i < 48; i++) begin
+      lookup(OP_RD, 1, sets[i % 16], tags[i % 16]);
+    end
+    start = cycle;
+    while (!(rsp_valid && req_credit) && cycle - start < 100) begin
+      @(negedge clk);
+    end
+    $display("%0t ps: rst_n low for %0d cycles, mesh stop entering reset %0d cycle %0s the block",
+             $time, RESET_CYCLES, entry_skew < 0 ? -entry_skew : entry_skew,
+             entry_skew < 0 ? "before" : "after");
+    drive_reset(RESET_CYCLES, entry_skew, 0, entry_skew > 0, 1'b1);
+    bank.force_ready = 1'b0;
+    wait_ready();
+  endtask
+
   task automatic test_reset();
     make_pools(8, 20);
     mesh.idle_noise = 1'b1;
@@ -1546,6 +2092,7 @@ module giglio_llc_tb;
     // mesh stop released one cycle after the block
     traffic_then_reset(1);
     read_all_registers();
+    read_every_counter();
     for (int i = 0; i < 16; i++) begin
       lookup(OP_RD, i % 8, pool_sets[i % pool_sets.size()], pool_tags[i]);
     end
@@ -1558,6 +2105,29 @@ module giglio_llc_tb;
     bank.stall_percent = 20;
     traffic_then_reset(-1);
     read_all_registers();
+    read_every_counter();
+    check_response_credits();
+
+    // model_reset_entry_skew: the mesh stop enters reset a clock after the block, with a flit
+    // and a response credit on the link in that clock, then a clock before it, with a response
+    // and a request credit from the block in that clock
+    stream_then_reset(1);
+    check_response_credits();
+    ports_at_entry = '0;
+    for (int attempt = 0; attempt < 4 && ports_at_entry != 2'b11; attempt++) begin
+      stream_then_reset(-1);
+    end
+    if (ports_at_entry != 2'b11) begin
+      fail("no response and request credit on the ports in the clock before the block's reset");
+    end
+    check_response_credits();
+
+    // model_reset_in_init: rst_n falls again 100 cycles into initialization, and once more
+    // after a single cycle high
+    drive_reset(RESET_CYCLES, 0, 0, 1'b0, 1'b0);
+    gap(100);
+    drive_reset(RESET_CYCLES, 0, 0, 1'b0, 1'b0, RESET_CYCLES);
+    wait_ready();
     check_response_credits();
     random_traffic(200);
   endtask
