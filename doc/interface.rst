@@ -135,7 +135,7 @@ Link rules
 
 Request link. The mesh stop sends at most one flit per cycle and only when it holds a
 credit. After reset the mesh stop holds none. At the end of initialization the block
-returns one credit per request-queue entry (16), one pulse per cycle, and afterwards
+returns one credit per request-queue entry (8), one pulse per cycle, and afterwards
 one pulse each time a queue entry is freed. A flit sent without a credit is a protocol
 error of the mesh stop; the block may lose it.
 

@@ -28,7 +28,7 @@ from the south band toward the data arrays.
 =====================  ==================  ============================================
 Unit                   Place               Work
 =====================  ==================  ============================================
-request port, queue    north band          flit register, 16-entry queue, credits
+request port, queue    north band          flit register, 8-entry queue, credits
 issue                  north band          slot choice, hazard checks, config drain
 way slice (12)         way channels        address and write registers, read register,
                                            forwarding, tag compare, parity, age buffer
@@ -528,21 +528,31 @@ age buffers, 12 ways x 4 entries x 51 bits                  2,448
 hit counters, 8 x 12 x 16                                   1,536
 counter snapshot                                            1,536
 shadow valid flops                                          256
-request queue, 16 entries of one 96-bit flit                1,536
+request queue, 16 entries of one 96-bit flit (as planned)   1,536
 read words held to V2, pipeline, response and bank          about 1,800
 queues, configuration
 Total                                                       about 10,300
 ==========================================================  =============
 
 At about 0.36 um2 a flop these are about 3,700 um2 of the 8,700 um2 of cells, and the
-block as a whole is about 50,000 placed cells. All these figures are estimates until the
-first synthesis.
+block as a whole was planned at about 50,000 placed cells.
 
-The request-queue depth is the main area lever. Each entry is one flit of 96 flops with
-its share of the read multiplexer, so a step of 8 entries moves about 770 flops. We plan
-16 entries and accept 8 to 24. The depth is set after trial synthesis to the value that
-comes nearest 50,000 placed cells, and the number of request credits in "Giglio-LLC
-interface, Link rules" follows it.
+The first synthesis of the full RTL (16 queue entries) gave 48,405 cells and 14,796
+flops in 7,936 um2 of cells. The flops are about 4,500 over the plan. The way slices
+hold 6,492 of them, because besides the age buffers each slice keeps its fill-slot
+words for forwarding and the words held to V2, and the monitor holds 4,391 with its
+write-back buffer and the counter snapshot. Placement adds the bus repeaters, the
+``scan_en`` tree and the timing repair, so the placed cell count is well above 50,000
+at any queue depth.
+
+The request-queue depth is the main area lever, and the plan accepts 8 to 24 entries.
+An entry holds the 60 bits of a flit that the pipeline uses, so a step of 8 entries
+moves about 500 flops and 900 cells. Since every depth leaves the block above 50,000
+placed cells, the depth is set to 8, the value that comes nearest. Synthesis then gives
+47,475 cells and 14,339 flops in 7,690 um2 of cells, and the planned size of the block
+is corrected to these figures. The request credits of "Giglio-LLC interface, Link rules"
+follow the depth. With 8 entries the testbench's workload run still measures 0.75 lookups per
+clock, since the credit loop to the mesh stop is shorter than 8 clocks.
 
 SLVT cells may be at most 28% of the cells, about 14,000 of 50,000. Flops and clock
 buffers are RVT or LVT, so the share goes to logic on long paths, and about a third of

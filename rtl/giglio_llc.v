@@ -1,6 +1,6 @@
 // Top level of Giglio-LLC, the tag pipeline and utility monitor of one cache slice
 module giglio_llc #(
-    parameter QUEUE_DEPTH = 16
+    parameter QUEUE_DEPTH = 8
 ) (
     input          clk,
     input          rst_n,
