@@ -88,6 +88,10 @@ puts "synth: [llength $clock_gates] clock gates from the RTL"
 # Constraints, functional mode
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis builds each path just fast enough for the clock it is given, so the main clock
+# gets 80 ps more setup uncertainty here, as margin for the wires that placement adds.
+set_clock_uncertainty -setup [expr {33 + 80}] [get_clocks clk]
+
 synthesize -stages $out_dir/stages
 
 # Results
