@@ -113,3 +113,7 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha256
 
 # Simulator for the project's own checks: $(call simulate,TOP,INCLUDE_FOLDER,FILE_LIST)
 simulate = poppy sim -nospecify --seed 1 --threads $(TOOL_THREADS) --top $(1) +incdir+$(2) -f $(3)
+
+# The rest of the build names the check by what it does
+.PHONY: equivalence
+equivalence: eqcheck
