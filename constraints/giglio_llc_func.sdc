@@ -28,7 +28,11 @@ source [file join [file dirname [info script]] grade.sdc]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without the driver, since the model would count it
+# into every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.

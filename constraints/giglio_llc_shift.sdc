@@ -23,7 +23,11 @@ if {$::clock_tree_built} {
 source [file join [file dirname [info script]] grade.sdc]
 
 # Drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without the driver, since the model would count it
+# into every arc.
+if {![info exists ::timing_model_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Every port gets 40% of the period, counted from the mean clock arrival at the registers.

@@ -28,6 +28,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# Cells kept from repair
+# Scan flops may be resized, so a register that drives a long wire gets a stronger
+# output, but never to SLVT. The platform sets this list after the design's, so it is
+# overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_SL ICG*
+
 # Floorplan
 # The outline, macros, rows and taps come from floorplan.tcl, which sizes the core itself.
 # The flow still wants a first outline to read the netlist into.
@@ -39,7 +45,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 # Taps go in with the rows, in floorplan.tcl.
 export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pin_order.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pins_bus.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # Routing layers
@@ -54,6 +60,26 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/release_fences.tcl
 export SCAN_CHAINS_MAIN = 14
 export SCAN_CHAINS_BUS = 2
+
+# Clock tree
+# Each SRAM's clock pin gets a buffer of its own before the tree is built. The tree is
+# built from the two strongest LVT buffers, since the smaller ones made long chains down
+# to the south band and added levels. The builder's skew limit also covers its own
+# reserve for legalizing and routing. At 40 ps that reserve took the whole limit and the
+# tree was left unbalanced, while at 70 ps it came out within about 30 ps.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_post.tcl
+export CTS_ARGS = -max_skew 70 -buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L
+
+# Timing repair
+# Repair runs after the tree in the post-tree hook, where the constraints are read again
+# with the tree built, so the flow's own repair there is off. The flow drops SDC_FILE
+# before that step, so the hook finds the file under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_SOURCE = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10

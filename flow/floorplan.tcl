@@ -151,6 +151,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
         foreach side {west east} orient {R180 MX} {
             set way [expr {2 * $pair + ($side eq "east")}]
             set inst [lindex $tag_macros $way 1]
+            # Pairs that stand back to back keep a site apart, since their M4
+            # obstructions 0.03 um apart break the end-of-line spacing.
+            if {$side eq "west" && $pair > 0 && $pair != 3} {
+                set x [expr {$x + $site_width}]
+            }
             set x [snap_up $x $site_width]
             $inst setPlacementStatus PLACED
             $inst setOrient $orient

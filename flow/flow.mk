@@ -22,14 +22,28 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC)
 
 SYNTH_INPUTS = $(NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(FLOW_DIR)/config.mk
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pdn.tcl pin_order.tcl layer_rc.tcl config.mk)
-PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,scan.tcl layer_rc.tcl config.mk)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pdn.tcl pins_bus.tcl pin_order.tcl bus.tcl rows.tcl layer_rc.tcl config.mk)
+PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,post_global_place.tcl bus_column.tcl rows.tcl scan.tcl layer_rc.tcl config.mk)
+DETAIL_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,release_fences.tcl config.mk)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/,clock_tree_pre.tcl clock_tree_post.tcl config.mk)
+GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/config.mk
+ROUTE_INPUTS = $(FLOW_DIR)/config.mk
+FINAL_INPUTS = $(FLOW_DIR)/config.mk
+VIEWS_INPUTS = $(FLOW_DIR)/final_views.tcl
+FINAL = $(FLOW_BUILD)/final
 
-.PHONY: flow-floorplan flow-place flow-def flow-check flow-pins flow-pictures flow-clean FORCE
+.PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow flow-def flow-check \
+	flow-pins flow-pictures flow-clean FORCE
 FORCE:
 
 flow-floorplan: $(RESULTS)/2_floorplan.odb
 flow-place: $(RESULTS)/3_3_place_gp.odb
+flow-cts: $(RESULTS)/4_cts.odb
+flow-grt: $(RESULTS)/5_1_grt.odb
+flow-route: $(RESULTS)/5_route.odb
+flow-final: $(FINAL)/giglio_llc.gds $(FINAL)/giglio_llc.def $(FINAL)/giglio_llc.v \
+	$(FINAL)/giglio_llc.slow.spef $(FINAL)/giglio_llc.fast.spef
+flow: flow-final $(FLOW_BUILD)/pictures/routed.png
 flow-def: $(PLACED_DEF)
 
 # Digests
@@ -54,6 +68,24 @@ $(DIGESTS)/floorplan: $(DIGESTS)/synth FORCE
 $(DIGESTS)/place: $(DIGESTS)/floorplan FORCE
 	$(call digest,place,$(PLACE_INPUTS),$(DIGESTS)/floorplan)
 
+$(DIGESTS)/detail_place: $(DIGESTS)/place FORCE
+	$(call digest,detail_place,$(DETAIL_PLACE_INPUTS),$(DIGESTS)/place)
+
+$(DIGESTS)/cts: $(DIGESTS)/detail_place FORCE
+	$(call digest,cts,$(CTS_INPUTS),$(DIGESTS)/detail_place)
+
+$(DIGESTS)/global_route: $(DIGESTS)/cts FORCE
+	$(call digest,global_route,$(GLOBAL_ROUTE_INPUTS),$(DIGESTS)/cts)
+
+$(DIGESTS)/route: $(DIGESTS)/global_route FORCE
+	$(call digest,route,$(ROUTE_INPUTS),$(DIGESTS)/global_route)
+
+$(DIGESTS)/final: $(DIGESTS)/route FORCE
+	$(call digest,final,$(FINAL_INPUTS),$(DIGESTS)/route)
+
+$(DIGESTS)/views: $(DIGESTS)/final FORCE
+	$(call digest,views,$(VIEWS_INPUTS),$(DIGESTS)/final)
+
 # Netlist
 # The SDC is read where it lies, so that the files it sources are found beside it.
 $(RESULTS)/1_synth.odb: $(DIGESTS)/synth
@@ -69,6 +101,46 @@ $(RESULTS)/2_floorplan.odb: $(DIGESTS)/floorplan | $(RESULTS)/1_synth.odb
 # Global placement, with the scan chains stitched after it
 $(RESULTS)/3_3_place_gp.odb: $(DIGESTS)/place | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Resizing and detailed placement
+$(RESULTS)/3_place.odb: $(DIGESTS)/detail_place | $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree, then timing repair with the tree built
+$(RESULTS)/4_cts.odb: $(DIGESTS)/cts | $(RESULTS)/3_place.odb
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Global route with repair on its parasitics
+# The router runs without leave to keep congestion, so it stops with an error where
+# overflow is left, and detailed routing never starts on a congested route.
+$(RESULTS)/5_1_grt.odb: $(DIGESTS)/global_route | $(RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+
+# Detailed route, antenna repair and fill cells
+$(RESULTS)/5_route.odb: $(DIGESTS)/route | $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist and GDS
+# The DEF is written before parasitics are extracted, since extraction drops the
+# router's patches.
+$(RESULTS)/6_final.gds: $(DIGESTS)/final | $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+
+# Views for hand-off and sign-off, with one SPEF for each corner
+$(FINAL)/giglio_llc.gds: $(DIGESTS)/views | $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.gds $@
+	cp $(RESULTS)/6_final.def $(FINAL)/giglio_llc.def
+	cp $(RESULTS)/6_final.v $(FINAL)/giglio_llc.v
+	FINAL_ODB=$(RESULTS)/6_final.odb FINAL_DIR=$(FINAL) FINAL_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+		FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/final_views.tcl > $(LOGS)/final_views.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/final_views.log; exit 1; }
+
+$(FINAL)/giglio_llc.def $(FINAL)/giglio_llc.v $(FINAL)/giglio_llc.slow.spef $(FINAL)/giglio_llc.fast.spef: \
+	$(FINAL)/giglio_llc.gds
 
 # Placed DEF for the early sign-off run and for pictures
 $(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb
@@ -103,6 +175,11 @@ flow-pictures: $(PLACED_DEF) $(FLOORPLAN_DEF_OUT)
 		PICTURE_NAME=floorplan $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/pictures.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_DIR=$(FLOW_BUILD)/pictures \
 		PICTURE_NAME=placed $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/pictures.tcl
+
+# Picture of the routed block for the README
+$(FLOW_BUILD)/pictures/routed.png: $(FINAL)/giglio_llc.def $(FLOW_DIR)/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(FLOW_BUILD)/pictures \
+		$(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/routed_picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,4 @@
+# After global placement: the bus column, then the scan chains
+
+source [file join [file dirname [info script]] bus_column.tcl]
+source [file join [file dirname [info script]] scan.tcl]

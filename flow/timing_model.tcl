@@ -1,0 +1,20 @@
+# Timing model of the routed block at one corner, and its LEF abstract
+#
+# One corner a session: with several loaded, the fast view would take the slow corner's
+# clock-to-output. The SDC is read without its port driver.
+
+set corner $::env(VIEW_CORNER)
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
+
+set ::clock_tree_built 1
+set ::timing_model_view 1
+source $::env(VIEW_SDC)
+
+write_timing_model -library_name giglio_llc_$corner $::env(VIEW_DIR)/giglio_llc_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/giglio_llc.lef
+}
