@@ -90,6 +90,6 @@ set_input_delay {*}$main_clock -max 445 [get_ports rst_n]
 set_input_delay {*}$main_clock -min 0 [get_ports rst_n]
 # rst_n is asynchronous and reaches only the first stage of its synchronizer. It is bounded
 # in place of a setup check, with room for the clock tree's latency.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 2000
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -comment "asynchronous reset, bounded in place of a setup check" 2000
 # The synchronizer takes a change of rst_n at any time, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n] -comment "the reset synchronizer takes rst_n at any time"
