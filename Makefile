@@ -33,6 +33,9 @@ $(PLACED_NETLIST): $(RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
 
 all: handoff
 
+# The layout starts from the synthesized netlist.
+$(DIGESTS)/synth: $(SYN_NETLIST)
+
 lock:
 	signoff lock
 

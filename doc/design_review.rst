@@ -10,7 +10,7 @@ the plan was fixed for each. Rows 14 to 18 are cases found later by a
 second reading of the plan and the requirements, in which nothing was run.
 
 Every fix below is part of the Giglio-LLC specification. A test named in the last column
-is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record
+is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record in ``runs/``
 that checks a layout finding.
 
 .. list-table::
@@ -112,14 +112,14 @@ that checks a layout finding.
        clear of that macro's own stacks, which are few and aligned in every column. The
        pin order is written from the free-track count, and bits that do not fit run over
        the north band.
-     - runs: bus-track count after global route of the bus nets
+     - runs: ``2026-12-24_bus_tracks_monitor_channel``
    * - 11
      - 523 nets leave the monitor macro's edge, and a 10 um channel has 485 M3 and M5
        tracks before the power stacks, clock and hold buffers take theirs.
      - serious
      - The monitor channel is 20 um wide and holds the monitor's registers, compare and
        move-to-front logic, so only the sampled result goes north.
-     - runs: congestion at the monitor channel
+     - runs: ``2026-12-24_bus_tracks_monitor_channel``
    * - 12
      - With the derated clock to output and setup of RVT scan flops (about 160 ps) and
        the clock-path derate on about 250 ps of unshared tree (about 35 ps), a stage has
@@ -129,7 +129,7 @@ that checks a layout finding.
      - serious
      - The budget is 880 ps per stage with RVT or LVT flops, and the same-set compare is
        made at RX against the sets in flight.
-     - runs: placed timing at SS from RX to the far address registers and from RC to V1
+     - runs: ``2026-12-24_placed_timing_bus``
    * - 13
      - The flop estimate is about 1,800 short. The named structures add up to 8,389
        flops, and holding the 12 read words to V2 for aging, the queues and the
@@ -137,7 +137,7 @@ that checks a layout finding.
      - minor
      - The budgets use about 10,300 flops and 8,700 um2 of cells, and the outline is
        sized from the first synthesis.
-     - runs: first synthesis flop count
+     - runs: ``2026-12-23_first_synthesis``
    * - 14
      - ``RD X`` misses and sends a ``FILL`` to way w. Two clocks later a second ``RD X``
        hits way w, and its ``READ`` reaches the bank before the memory data of the fill,

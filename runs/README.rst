@@ -1,0 +1,25 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are in ps at SS (setup) and FF
+(hold) with the grade's derates; placement rows use estimated wires and ideal clocks,
+routed rows the flow's own extraction, and sign-off rows the sign-off command's. Areas
+are standard-cell area in um2 (the 13 macros add 42,998 um2). A record beside this file
+gives the reports' lines, the diagnosis and the fix for the runs it names.
+
+===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
+Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overflow  DRC  Area     Record
+===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
+12-23 23:15  65eb9ba, depth 16       synthesis    +0.4    0        --     --        --   7,936    first_synthesis
+12-23 23:33  23:33 / d8c2d91         global pl.   -98.9   -1,734   --     --        --   9,019    placed_timing_bus
+12-23 23:53  23:33 / work            routed       +98.9   0        +7.6   0         4    --       (macro M4 spacing, one-site gap)
+12-24 00:23  bf679c4 RTL             mutants      --      --       --     --        --   --       mutants_yosys_read
+12-24 00:53  00:53 / before          global pl.   -124.0  -790     --     --        --   --       placed_timing_bus
+12-24 00:53  00:53 / 1629e7c         global pl.   +19.6   0        --     --        --   --       placed_timing_bus
+12-24 01:05  00:53 / 1629e7c         routed       +69.4   0        +8.5   0         0    11,795   placed_timing_bus
+12-24 01:24  00:53 / 1629e7c         sign-off     +79.1   0        +7.6   0         0    11,795   signoff_full1
+===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
+
+Overflow 0 means that global route left no edge without a free track; on the 01:05 run
+its peak use was 98% and 3,958 edges were over the router's reduced capacity. Records
+are named by date and subject, for example ``2026-12-24_signoff_full1.rst``.
