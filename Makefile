@@ -92,6 +92,7 @@ $(HANDOFF)/trunk_layers.rpt: $(FINAL)/giglio_llc.def
 signoff: handoff
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) own-checks
+	$(MAKE) check-own-selftest
 
 # Continuous integration, as .ci/run calls it
 CI_STEPS := ci-lock ci-function ci-place ci-equivalence ci-early ci-floorplan ci-selftest
@@ -123,4 +124,7 @@ ci-early: $(PLACED_DEF)
 
 ci-floorplan: flow-check
 
-ci-selftest: check-own-selftest
+# The two clock cases need a routed layout, so CI runs the others; make signoff runs all.
+ci-selftest:
+	$(MAKE) --no-print-directory check-own-selftest \
+		OWN_SELFTEST_CASES="$(filter-out slew_weak_buffer skew_weak_buffer,$(OWN_SELFTEST_CASES))"

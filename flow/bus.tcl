@@ -170,3 +170,6 @@ foreach bterm [$block getBTerms] {
 }
 set_net_routing -layers M6 [lmap net $wires {sta::db_net_to_sta $net}]
 utl::info FLW 933 "Bus chains hold $repeaters repeaters on [llength $wires] nets held on M6."
+
+# The repeaters join the supplies by the grid's own rules.
+global_connect
