@@ -88,6 +88,9 @@ $(HANDOFF)/trunk_layers.rpt: $(FINAL)/giglio_llc.def
 	@mkdir -p $(@D)
 	cp $(OWN_DIR)/trunk_layers.rpt $@
 
+# The utilization check reads the floorplan's DEF.
+$(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
+
 # Whole sign-off: the command, then the project's own scripts
 signoff: handoff
 	signoff run $(CONFIG) -j $(THREADS)
