@@ -115,7 +115,7 @@ ci-lock:
 	signoff lock
 
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/ci/function -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 
