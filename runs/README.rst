@@ -18,6 +18,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 00:53  00:53 / 1629e7c         global pl.   +19.6   0        --     --        --   --       placed_timing_bus
 12-24 01:05  00:53 / 1629e7c         routed       +69.4   0        +8.5   0         0    11,795   placed_timing_bus
 12-24 01:24  00:53 / 1629e7c         sign-off     +79.1   0        +7.6   0         0    11,795   signoff_full1
+12-24 02:20  d4c9407 / d4c9407       routed       +47.4   0        +8.9   0         0    11,410   bus_tracks_monitor_channel
+12-24 02:38  d4c9407 / d4c9407       sign-off     +61.6   0        +8.9   0         0    11,410   signoff_full2
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run

@@ -1,0 +1,16 @@
+name,figure,value
+giglio_llc,bench_bank_latency_clk,8
+giglio_llc,bench_lookups_per_clk,0.75
+giglio_llc,cell_area_um2,11410.4
+giglio_llc,core_area_um2,99034.6
+giglio_llc,die_area_um2,101829
+giglio_llc,excepted_endpoints,4
+giglio_llc,exceptions,5
+giglio_llc,hold_slack_ns,0.008863
+giglio_llc,max_delays_ns,8
+giglio_llc,period_ns,1.111
+giglio_llc,power_mw,81.9483
+giglio_llc,setup_slack_ns,0.061608
+giglio_llc,synth_cells,47791
+giglio_llc,timed_endpoints,76807
+giglio_llc,wire_length_um,1.01364e+06
