@@ -15,7 +15,14 @@ include tools/pnr.mk
 include model/model.mk
 include signoff/scripts/own_checks.mk
 
-.PHONY: all lock early signoff
+.PHONY: all lock early signoff grade
+
+# The grade is generated from the kit and committed; this rebuilds it and fails if the
+# committed copy differs.
+grade:
+	@mkdir -p build/grade
+	tclsh flow/grade.tcl -o build/grade/grade.sdc
+	diff -u constraints/grade.sdc build/grade/grade.sdc
 
 # Placed design, held to its constraints, with its netlist for the equivalence check
 # The check fails on an unconstrained endpoint, a constraint that matches nothing, an
@@ -98,7 +105,7 @@ signoff: handoff
 	$(MAKE) check-own-selftest
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-function ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -113,6 +120,8 @@ ci:
 
 ci-lock:
 	signoff lock
+
+ci-grade: grade
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
