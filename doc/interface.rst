@@ -208,7 +208,7 @@ age a below 3, every other valid way of the set then has its age raised by 3 - a
 saturating at 3. Taking an invalid way ages nothing. An ``INV`` miss changes nothing.
 
 A tag word with a parity error in any of the 12 ways of the set makes the request an
-error: the response has the error flag, hit and victim fields are zero, and nothing in
+error: the response has the error flag, and its hit, way, state and victim fields are zero, and nothing in
 the set changes, no age update is buffered and no bank command is sent. Since the word
 is never rewritten by such a request, every later lookup of that set is an error too,
 until a reset. Configuration register ``ERR_INJECT`` lets a test create such a word.
