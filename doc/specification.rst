@@ -318,6 +318,30 @@ are inside the estimate's error), A = 52,137 / 0.53 = 98,400 um2, so the core is
 below that. This floor binds only if C + T comes out under about 5,800 um2, and the
 height then shrinks instead of the width.
 
+With the die 3:2 and a margin m of four rows (2.16 um) on each side, the core height is
+H = (-m + sqrt(m^2 + 6A)) / 3, rounded up to a row pair (0.54 um), and the width A / H,
+rounded up to ten sites (0.54 um). The frozen netlist gives
+
+    C = 8,759.7 um2 (scan flops in place),  T = 277.0 um2 (9,500 taps),  M = 43,436.7 um2
+    A = 52,473.4 / 0.53 = 99,006 um2,  H = 256.19 -> 256.50 um,  W = 385.99 -> 386.10 um
+
+and so the fixed outline:
+
+=================  ======================================  ==========
+Outline            Corners (um)                            Area (um2)
+=================  ======================================  ==========
+die                (0, 0) to (390.42, 260.82)              101,829
+core               (2.16, 2.16) to (388.26, 258.66)        99,035
+=================  ======================================  ==========
+
+Since RTL freeze these are numbers in the floorplan settings (DIE_AREA and CORE_AREA), not
+a result of the netlist, so the neighbours can plan around them: the floorplan script
+stops if they leave the site or row grid or cannot hold the macro row, and the floorplan
+check fails unless the placed design's die and core equal them to the database unit. The
+limits hold the die area at 101,830 um2 at most. A rebuild from the frozen netlist gave a
+floorplan database identical to the one derived from the utilization (run record
+"Sign-off of record from a fresh clone").
+
 Macro row
 ~~~~~~~~~
 

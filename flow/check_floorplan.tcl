@@ -80,7 +80,7 @@ foreach line $settings {
     set setting([lindex $line 1]) [string trim [lindex $line 2]]
 }
 foreach name {PLATFORM CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN
-              FLOORPLAN_UTILIZATION SCAN_CHAINS_MAIN SCAN_CHAINS_BUS} {
+              FLOORPLAN_UTILIZATION DIE_AREA CORE_AREA SCAN_CHAINS_MAIN SCAN_CHAINS_BUS} {
     if {![info exists setting($name)]} {
         result 0 settings "no $name"
         finish
@@ -135,6 +135,26 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 result [expr {abs($die_width / $die_height - 1.5) < 0.015}] outline \
     [format "die %.3f x %.3f um, aspect %.3f, long edges north and south" $die_width $die_height [expr {$die_width / $die_height}]]
+# The die and core are the fixed figures of the settings, to the database unit.
+proc box_matches {box figures} {
+    upvar #0 dbu dbu
+    if {[llength $figures] != 4} {
+        return 0
+    }
+    foreach have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] want $figures {
+        if {![string is double -strict $want] || $have != round($want * $dbu)} {
+            return 0
+        }
+    }
+    return 1
+}
+result [box_matches $die $setting(DIE_AREA)] die_fixed \
+    [format "die %.3f %.3f %.3f %.3f um, setting %s" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]] $setting(DIE_AREA)]
+result [box_matches $core $setting(CORE_AREA)] core_fixed \
+    [format "core %.3f %.3f %.3f %.3f um, setting %s" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] $setting(CORE_AREA)]
+set planned_die [lindex $plan(die) 0]
+result [expr {abs([lindex $planned_die 0] - $die_width) < 0.001 && abs([lindex $planned_die 1] - $die_height) < 0.001}] die_floorplan \
+    [format "floorplan report die %.3f x %.3f um against the placed %.3f x %.3f um" {*}$planned_die $die_width $die_height]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set cell_area 0.0
 set macro_area 0.0

@@ -35,11 +35,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFH*_SL ICG*
 
 # Floorplan
-# The outline, macros, rows and taps come from floorplan.tcl, which sizes the core itself.
-# The flow still wants a first outline to read the netlist into.
-export CORE_UTILIZATION = 40
-export CORE_ASPECT_RATIO = 0.667
-export CORE_MARGIN = 2
+# The outline has been fixed since RTL freeze, and the neighbours plan around it. It was
+# derived from the frozen netlist at 53% starting utilization on a 3:2 die with a margin
+# of two rows (specification, Floorplan, Outline); a netlist change no longer moves it.
+# floorplan.tcl places the macros, rows and taps inside it.
+export DIE_AREA = 0 0 390.42 260.82
+export CORE_AREA = 2.16 2.16 388.26 258.66
 export FLOORPLAN_UTILIZATION = 53
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 # Taps go in with the rows, in floorplan.tcl.

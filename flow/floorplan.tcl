@@ -108,78 +108,94 @@ proc place_taps {block tap_master tap_pitch} {
 }
 
 # Outline
-# The die is 3:2, with the core at the utilization target. Taps are counted from a
-# first pass, since their number follows from the rows.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set margin [snap $::env(CORE_MARGIN) [expr {2 * $row_height}]]
-set tap_area 0.0
-for {set pass 0} {$pass < 2} {incr pass} {
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] eq $tap_master} {
-            odb::dbInst_destroy $inst
-        }
+# The die and core are fixed figures in the settings (DIE_AREA, CORE_AREA), derived once
+# from the frozen netlist (specification, Floorplan, Outline). They must lie on the site
+# and row grid, and the core must hold the macro row; otherwise the floorplan stops.
+proc area_box {name} {
+    set box $::env($name)
+    if {[llength $box] != 4} {
+        utl::error FLW 910 "$name must hold four numbers, not '$box'."
     }
-    set core_area [expr {($cell_area + $tap_area + $macro_area) / $utilization}]
-    set core_height [expr {(-$margin + sqrt($margin * $margin + 6.0 * $core_area)) / 3.0}]
-    set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
-    set core_width [expr {ceil(($core_area / $core_height) / (10 * $site_width)) * 10 * $site_width}]
-    if {$core_width < $row_span + 2 * $halo_x} {
-        utl::warn FLW 904 "Core width [format %.2f $core_width] um is short of the macro row; widened."
-        set core_width [expr {ceil(($row_span + 2 * $halo_x + 2.0) / (10 * $site_width)) * 10 * $site_width}]
-    }
-    set die_width [expr {$core_width + 2 * $margin}]
-    set die_height [expr {$core_height + 2 * $margin}]
-    initialize_floorplan -site [$site getName] \
-        -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-    source $::env(MAKE_TRACKS)
-
-    # Macro row
-    # The pairs face each other across their channel (S on the west, FS on the east), so
-    # the read data comes out at the top, toward the north band. The bus column splits
-    # the row in the middle, and the monitor closes it at the east end.
-    # Each macro's M4 pins sit on M4 tracks: its origin is 0.032 um past a track step.
-    set x [expr {$margin + ($core_width - $row_span) / 2.0}]
-    set row_bottom [expr {$margin + $south_band}]
-    set row_bottom [expr {floor($row_bottom / 0.048) * 0.048 + 0.032}]
-    set columns {}
-    for {set pair 0} {$pair < 6} {incr pair} {
-        if {$pair == 3} {
-            lappend columns [list bus $x [expr {$x + $bus_column}]]
-            set x [expr {$x + $bus_column}]
-        }
-        foreach side {west east} orient {R180 MX} {
-            set way [expr {2 * $pair + ($side eq "east")}]
-            set inst [lindex $tag_macros $way 1]
-            # Pairs that stand back to back keep a site apart, since their M4
-            # obstructions 0.03 um apart break the end-of-line spacing.
-            if {$side eq "west" && $pair > 0 && $pair != 3} {
-                set x [expr {$x + $site_width}]
-            }
-            set x [snap_up $x $site_width]
-            $inst setPlacementStatus PLACED
-            $inst setOrient $orient
-            $inst setLocation [um $x] [um $row_bottom]
-            $inst setPlacementStatus FIRM
-            set x [expr {$x + $tag_width}]
-            if {$side eq "west"} {
-                lappend columns [list way$pair $x [expr {$x + $way_channel}]]
-                set x [expr {$x + $way_channel}]
-            }
-        }
-    }
-    lappend columns [list monitor $x [expr {$x + $monitor_channel}]]
-    set x [snap_up [expr {$x + $monitor_channel}] $site_width]
-    $monitor_macro setPlacementStatus PLACED
-    $monitor_macro setOrient MX
-    $monitor_macro setLocation [um $x] [um [expr {$row_bottom + $tag_height - $monitor_height}]]
-    $monitor_macro setPlacementStatus FIRM
-    set row_top [expr {$row_bottom + $tag_height}]
-
-    cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
-    set taps [place_taps $block $tap_master $tap_pitch]
-    set tap_area [expr {$taps * [$tap_master getWidth] * double([$tap_master getHeight]) / ($dbu * $dbu)}]
+    return $box
 }
+lassign [area_box DIE_AREA] die_x0 die_y0 die_width die_height
+lassign [area_box CORE_AREA] core_x0 core_y0 core_x1 core_y1
+if {$die_x0 != 0 || $die_y0 != 0} {
+    utl::error FLW 911 "DIE_AREA must start at the origin."
+}
+set margin $core_x0
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {abs($core_y0 - $margin) > 1e-6 || abs($die_width - $core_x1 - $margin) > 1e-6
+    || abs($die_height - $core_y1 - $margin) > 1e-6} {
+    utl::error FLW 912 "CORE_AREA must leave the same margin on all four sides of DIE_AREA."
+}
+foreach {value step what} [list $margin [expr {2 * $row_height}] "margin" \
+                               $core_height [expr {2 * $row_height}] "core height" \
+                               $core_width $site_width "core width"] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        utl::error FLW 913 [format "The %s of %.3f um is not a whole number of %.3f um steps." $what $value $step]
+    }
+}
+if {$core_width < $row_span + 2 * $halo_x} {
+    utl::error FLW 904 [format "Core width %.2f um is short of the macro row (%.2f um with halos)." \
+        $core_width [expr {$row_span + 2 * $halo_x}]]
+}
+initialize_floorplan -site [$site getName] \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $::env(MAKE_TRACKS)
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $tap_master} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# Macro row
+# The pairs face each other across their channel (S on the west, FS on the east), so
+# the read data comes out at the top, toward the north band. The bus column splits
+# the row in the middle, and the monitor closes it at the east end.
+# Each macro's M4 pins sit on M4 tracks: its origin is 0.032 um past a track step.
+set x [expr {$margin + ($core_width - $row_span) / 2.0}]
+set row_bottom [expr {$margin + $south_band}]
+set row_bottom [expr {floor($row_bottom / 0.048) * 0.048 + 0.032}]
+set columns {}
+for {set pair 0} {$pair < 6} {incr pair} {
+    if {$pair == 3} {
+        lappend columns [list bus $x [expr {$x + $bus_column}]]
+        set x [expr {$x + $bus_column}]
+    }
+    foreach side {west east} orient {R180 MX} {
+        set way [expr {2 * $pair + ($side eq "east")}]
+        set inst [lindex $tag_macros $way 1]
+        # Pairs that stand back to back keep a site apart, since their M4
+        # obstructions 0.03 um apart break the end-of-line spacing.
+        if {$side eq "west" && $pair > 0 && $pair != 3} {
+            set x [expr {$x + $site_width}]
+        }
+        set x [snap_up $x $site_width]
+        $inst setPlacementStatus PLACED
+        $inst setOrient $orient
+        $inst setLocation [um $x] [um $row_bottom]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $tag_width}]
+        if {$side eq "west"} {
+            lappend columns [list way$pair $x [expr {$x + $way_channel}]]
+            set x [expr {$x + $way_channel}]
+        }
+    }
+}
+lappend columns [list monitor $x [expr {$x + $monitor_channel}]]
+set x [snap_up [expr {$x + $monitor_channel}] $site_width]
+$monitor_macro setPlacementStatus PLACED
+$monitor_macro setOrient MX
+$monitor_macro setLocation [um $x] [um [expr {$row_bottom + $tag_height - $monitor_height}]]
+$monitor_macro setPlacementStatus FIRM
+set row_top [expr {$row_bottom + $tag_height}]
+
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set taps [place_taps $block $tap_master $tap_pitch]
+set tap_area [expr {$taps * [$tap_master getWidth] * double([$tap_master getHeight]) / ($dbu * $dbu)}]
 
 # Bus fence
 # The bus registers stay in the bus column, beside their clock's trunk. Their inputs

@@ -74,3 +74,8 @@ min = 0.72
 [[goal]]
 figure = "bench_max_bank_latency_clk"
 max = 8
+
+# outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 101830

@@ -154,7 +154,7 @@ $(OWN_DIR)/xprop.status: $(OWN_DIR)/cells/models.f own-always
 OWN_SELFTEST = $(OWN_DIR)/selftest
 OWN_CASES = tests/cases
 OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef skew_weak_buffer trunk_on_m3 trunk_truncated \
-	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid
+	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die
 
 # own_expect_failure: case, FAIL line pattern, command
 define own_expect_failure
@@ -251,3 +251,14 @@ $(OWN_SELFTEST)/xprop_unreset_valid.status: $(OWN_DIR)/cells/models.f own-always
 	$(call own_expect_failure,xprop_unreset_valid,FAIL xprop:, \
 		$(call own_simulate,selftest/xprop_unreset_valid,xprop_tb,$(OWN_SELFTEST), \
 		$(OWN_CASES)/xprop_unreset_valid.v $(OWN_SCRIPTS)/xprop_tb.sv))
+
+# The floorplan check on the placed design, with settings whose die is one row pair
+# taller than the one placed
+$(OWN_SELFTEST)/floorplan_moved_die.status: $(PLACED_DEF) $(FLOW_BUILD)/settings.txt own-always
+	@mkdir -p $(OWN_SELFTEST)
+	@sed -e 's/^DIE_AREA: 0 0 \([0-9.]*\) \([0-9.]*\)$$/DIE_AREA: 0 0 \1 261.36/' $(FLOW_BUILD)/settings.txt \
+		> $(OWN_SELFTEST)/floorplan_moved_die.settings
+	$(call own_expect_failure,floorplan_moved_die,FAIL die_fixed:, \
+		CHECK_DEF=$(PLACED_DEF) CHECK_REPORTS=$(REPORTS) CHECK_SETTINGS=$(OWN_SELFTEST)/floorplan_moved_die.settings \
+		CHECK_PIN_ORDER=$(FLOW_DIR)/giglio_llc.pins CHECK_OUT=$(OWN_SELFTEST)/floorplan_moved_die.rpt \
+		$(OPENROAD_VIEW_EXE) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl)
