@@ -38,7 +38,7 @@ $(PLACED_NETLIST): $(RESULTS)/3_3_place_gp.odb flow/check_placed.tcl
 	@grep -E '^(FAIL|PASS)' build/flow/check_placed.log
 	mv $@.new $@
 
-all: handoff
+all: handoff flow-reports
 
 # The layout starts from the synthesized netlist.
 $(DIGESTS)/synth: $(SYN_NETLIST)
@@ -99,7 +99,7 @@ $(HANDOFF)/trunk_layers.rpt: $(FINAL)/giglio_llc.def
 $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
 # Whole sign-off: the command, then the project's own scripts
-signoff: handoff
+signoff: handoff flow-reports
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) check-own-selftest

@@ -33,7 +33,7 @@ VIEWS_INPUTS = $(FLOW_DIR)/final_views.tcl
 FINAL = $(FLOW_BUILD)/final
 
 .PHONY: flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow flow-def flow-check \
-	flow-pins flow-pictures flow-clean FORCE
+	flow-pins flow-pictures flow-clean flow-reports FORCE
 FORCE:
 
 flow-floorplan: $(RESULTS)/2_floorplan.odb
@@ -183,3 +183,10 @@ $(FLOW_BUILD)/pictures/routed.png: $(FINAL)/giglio_llc.def $(FLOW_DIR)/routed_pi
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Placed cells of the final layout by kind and by unit
+CELL_BREAKDOWN = $(REPORTS)/cell_breakdown.rpt
+flow-reports: $(CELL_BREAKDOWN)
+
+$(CELL_BREAKDOWN): $(FINAL)/giglio_llc.v $(FINAL)/giglio_llc.def $(FLOW_DIR)/cell_breakdown.py
+	python3 $(FLOW_DIR)/cell_breakdown.py --netlist $(FINAL)/giglio_llc.v --def $(FINAL)/giglio_llc.def --report $@

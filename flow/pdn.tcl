@@ -18,21 +18,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the only straps that reach down to the rails and to the macros' M4 pins. The M8
 # straps tie the M9 pairs together across the core.
 #
-# Strap pitch, for a static drop of at most 2% (12.6 mV at 0.63 V) on each rail:
-#   The cells draw about 40 mW at 900 MHz (the sign-off power figure replaces this
-#   estimate), 63 mA over about 51,000 um2 of rows, or 1.2 uA/um2. Dense logic draws
-#   twice that, so a rail (half a row on either side) carries 0.67 uA per um.
+# Strap pitch, for a static drop of at most 2% on each rail (14 mV at 0.70 V, where the
+# sign-off judges it), from the sign-off of the workload run:
+#   The cells draw 27.4 mW (clock 3.9, flops 7.8, logic 15.7), 39 mA over about
+#   51,000 um2 of rows, or 0.77 uA/um2. Dense logic draws twice that, so a rail (half
+#   a row on either side) carries 0.42 uA per um.
 #   A rail is M1 and M2 of 0.018 um, 70 and 46 ohm/um, so 28 ohm/um together. Fed from
-#   straps L apart at both ends, it drops i r L^2 / 8, and 8 mV of the budget allows
-#   L = sqrt(8 x 8e-3 / (0.67e-6 x 28)) = 58 um.
+#   straps L apart at both ends, it drops i r L^2 / 8, and 8 mV of the budget would
+#   allow L = sqrt(8 x 8e-3 / (0.42e-6 x 28)) = 74 um.
 #   A pair in every gap and over every macro puts the pairs at most 27 um apart in the
-#   bands, for 1.7 mV. A stack from M2 to M9 (four cuts a level, about 20 ohm) feeds
-#   27 um of rail, 18 uA, for 0.4 mV.
-#   A tag macro draws 1.5 mW (2.4 mA) and the monitor 3 mW (4.8 mA), straight from
-#   the pair over it through a stack on every M4 pin it crosses, 217 a net on a tag
-#   macro. The M4 pins carry that 10 um to the macro's edges for 0.3 mV.
-#   That is 2.4 mV of the 12.6 mV. The M9 straps are the block's supply pins, so the
-#   drop above them belongs to the next level.
+#   bands, for 1.1 mV. A stack from M2 to M9 (four cuts a level, about 20 ohm) feeds
+#   27 um of rail, 11 uA, for 0.2 mV.
+#   The macros draw 54.5 mW with the specification's allowance: a tag macro 4.1 mW
+#   (5.8 mA) and the monitor 5.6 mW (8.0 mA), straight from the pair over it through a
+#   stack on every M4 pin it crosses, 217 a net on a tag macro. The M4 pins carry that
+#   10 um to the macro's edges for 0.7 mV (1.0 mV on the monitor).
+#   That is about 2.3 mV on average. Sign-off found 5.9 mV (0.84%) at the worst point,
+#   a clock root buffer among the monitor counters in the north band, so the pitch
+#   keeps 8 mV in hand: with the drop growing as L^2, the pairs could stand about 1.5
+#   times as far apart before that point reached 2%. The M9 straps are the block's
+#   supply pins, so the drop above them belongs to the next level.
 set m9_width 0.45
 set m9_spacing 0.35
 set m8_width 0.36

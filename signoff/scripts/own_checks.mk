@@ -44,7 +44,8 @@ OWN_SIM_MODELS ?= $(wildcard tb/models/*.v)
 OWN_CHECKS = extract_spef \
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),clock_slew_$(mode)_$(corner))) \
 	$(foreach corner,$(OWN_CORNERS),clock_skew_$(corner)) \
-	trunk_layers vt_util scan_chains scan_shift xprop
+	trunk_layers vt_util scan_chains scan_shift xprop \
+	$(foreach corner,$(OWN_CORNERS),clock_levels_$(corner))
 
 .PHONY: own-checks check-own-selftest own-always
 own-always:
@@ -92,6 +93,15 @@ $(OWN_DIR)/clock_slew_$(1)_$(2).status: $(OWN_DIR)/extract_spef.status own-alway
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_slew.tcl)
 endef
 $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_slew_rule,$(mode),$(corner)))))
+
+# Insertion delay of the main clock by tree level, at each corner
+define own_levels_rule
+$(OWN_DIR)/clock_levels_$(1).status: $(OWN_DIR)/extract_spef.status own-always
+	$$(call own_run,clock_levels_$(1),$(call own_clock_env,$(1),func) \
+		CHECK_REPORT=$(OWN_DIR)/clock_levels_$(1).rpt \
+		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_levels.tcl)
+endef
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_levels_rule,$(corner))))
 
 # Skew and insertion delay of the main clock, at each corner
 define own_skew_rule
@@ -154,7 +164,8 @@ $(OWN_DIR)/xprop.status: $(OWN_DIR)/cells/models.f own-always
 OWN_SELFTEST = $(OWN_DIR)/selftest
 OWN_CASES = tests/cases
 OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef skew_weak_buffer trunk_on_m3 trunk_truncated \
-	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die
+	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die \
+	levels_missing_spef breakdown_truncated
 
 # own_expect_failure: case, FAIL line pattern, command
 define own_expect_failure
@@ -200,6 +211,11 @@ $(OWN_SELFTEST)/slew_missing_spef.status: own-always
 	$(call own_expect_failure,slew_missing_spef,FAIL clock_slew: missing file, \
 		$(call own_clock_env,slow,func) CHECK_SPEF=$(OWN_SELFTEST)/none.spef \
 		CHECK_REPORT=$(OWN_SELFTEST)/slew_missing_spef.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_slew.tcl)
+
+$(OWN_SELFTEST)/levels_missing_spef.status: own-always
+	$(call own_expect_failure,levels_missing_spef,FAIL clock_levels: missing file, \
+		$(call own_clock_env,slow,func) CHECK_SPEF=$(OWN_SELFTEST)/none.spef \
+		CHECK_REPORT=$(OWN_SELFTEST)/levels_missing_spef.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_levels.tcl)
 
 $(OWN_SELFTEST)/skew_weak_buffer.status: $(OWN_SELFTEST)/weak_clock.status own-always
 	$(call own_expect_failure,skew_weak_buffer,FAIL clock_skew: skew, \
@@ -262,3 +278,11 @@ $(OWN_SELFTEST)/floorplan_moved_die.status: $(PLACED_DEF) $(FLOW_BUILD)/settings
 		CHECK_DEF=$(PLACED_DEF) CHECK_REPORTS=$(REPORTS) CHECK_SETTINGS=$(OWN_SELFTEST)/floorplan_moved_die.settings \
 		CHECK_PIN_ORDER=$(FLOW_DIR)/giglio_llc.pins CHECK_OUT=$(OWN_SELFTEST)/floorplan_moved_die.rpt \
 		$(OPENROAD_VIEW_EXE) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl)
+
+# The cell report on a netlist cut off before its end
+$(OWN_SELFTEST)/breakdown_truncated.status: own-always
+	@mkdir -p $(OWN_SELFTEST)
+	@head -n 20 $(OWN_CASES)/scan_enable_open.v > $(OWN_SELFTEST)/breakdown_truncated.v
+	$(call own_expect_failure,breakdown_truncated,FAIL cell_breakdown: no module, \
+		$(PYTHON) -B flow/cell_breakdown.py --netlist $(OWN_SELFTEST)/breakdown_truncated.v \
+		--def $(OWN_CASES)/vt_slvt_heavy.def --report $(OWN_SELFTEST)/breakdown_truncated.rpt)
