@@ -1,4 +1,4 @@
-# Insertion delay of the main clock by tree level, at one corner
+# Insertion delay of one clock by tree level, at one corner
 
 source [file join [file dirname [info script]] read_layout.tcl]
 
@@ -72,8 +72,8 @@ foreach pin $pins {
         lappend flop_sinks [list $arrival $pin]
     }
 }
-if {[llength $flop_sinks] == 0 || [llength $macro_sinks] == 0} {
-    fail $check "clock $clock_name reaches [llength $flop_sinks] register and [llength $macro_sinks] macro clock pins"
+if {[llength $flop_sinks] == 0} {
+    fail $check "clock $clock_name reaches no register"
 }
 set flop_sinks [lsort -real -index 0 $flop_sinks]
 set macro_sinks [lsort -real -index 0 $macro_sinks]
@@ -159,11 +159,14 @@ proc report_path {check out title sink} {
 
 set out [open $report_file w]
 puts $out "clock $clock_name corner $::env(CHECK_CORNER) registers [llength $flop_sinks] macros [llength $macro_sinks]"
-puts $out [format "arrival registers %.1f to %.1f, macros %.1f to %.1f" \
-    [lindex $flop_sinks 0 0] [lindex $flop_sinks end 0] [lindex $macro_sinks 0 0] [lindex $macro_sinks end 0]]
+puts $out [format "arrival registers %.1f to %.1f" [lindex $flop_sinks 0 0] [lindex $flop_sinks end 0]]
 report_path $check $out latest_register [lindex $flop_sinks end 1]
 report_path $check $out earliest_register [lindex $flop_sinks 0 1]
-report_path $check $out latest_macro [lindex $macro_sinks end 1]
+if {[llength $macro_sinks] > 0} {
+    puts $out [format "arrival macros %.1f to %.1f" [lindex $macro_sinks 0 0] [lindex $macro_sinks end 0]]
+    report_path $check $out latest_macro [lindex $macro_sinks end 1]
+}
 close $out
-puts [format "FIGURE clock_levels_%s_insertion_ps %.1f" $::env(CHECK_CORNER) [lindex $flop_sinks end 0]]
+puts [format "FIGURE clock_levels_%s_%s_insertion_ps %.1f" $clock_name $::env(CHECK_CORNER) [lindex $flop_sinks end 0]]
+puts [format "FIGURE clock_levels_%s_%s_earliest_ps %.1f" $clock_name $::env(CHECK_CORNER) [lindex $flop_sinks 0 0]]
 puts "PASS $check: [file tail $report_file]"

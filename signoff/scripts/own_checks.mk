@@ -45,7 +45,7 @@ OWN_CHECKS = extract_spef \
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),clock_slew_$(mode)_$(corner))) \
 	$(foreach corner,$(OWN_CORNERS),clock_skew_$(corner)) \
 	trunk_layers vt_util scan_chains scan_shift xprop \
-	$(foreach corner,$(OWN_CORNERS),clock_levels_$(corner))
+	$(foreach clock,$(OWN_CLOCK_PORTS),$(foreach corner,$(OWN_CORNERS),clock_levels_$(clock)_$(corner)))
 
 .PHONY: own-checks check-own-selftest own-always
 own-always:
@@ -94,14 +94,14 @@ $(OWN_DIR)/clock_slew_$(1)_$(2).status: $(OWN_DIR)/extract_spef.status own-alway
 endef
 $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_slew_rule,$(mode),$(corner)))))
 
-# Insertion delay of the main clock by tree level, at each corner
+# Insertion delay of each clock by tree level, at each corner
 define own_levels_rule
-$(OWN_DIR)/clock_levels_$(1).status: $(OWN_DIR)/extract_spef.status own-always
-	$$(call own_run,clock_levels_$(1),$(call own_clock_env,$(1),func) \
-		CHECK_REPORT=$(OWN_DIR)/clock_levels_$(1).rpt \
+$(OWN_DIR)/clock_levels_$(1)_$(2).status: $(OWN_DIR)/extract_spef.status own-always
+	$$(call own_run,clock_levels_$(1)_$(2),$(call own_clock_env,$(2),func) CHECK_CLOCK=$(1) \
+		CHECK_REPORT=$(OWN_DIR)/clock_levels_$(1)_$(2).rpt \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_levels.tcl)
 endef
-$(foreach corner,$(OWN_CORNERS),$(eval $(call own_levels_rule,$(corner))))
+$(foreach clock,$(OWN_CLOCK_PORTS),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_levels_rule,$(clock),$(corner)))))
 
 # Skew and insertion delay of the main clock, at each corner
 define own_skew_rule
