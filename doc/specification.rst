@@ -9,7 +9,7 @@ arrays are a separate neighbor block on the south side. Two 576-bit I/O bus regi
 cross the block from west to east on their own clock and have no other connection to it.
 
 The block is one flat level on ASAP7, closed at 900 MHz at SS, 0.63 V, 100 C under the
-ten-year, always-on grade. It has about 50,000 placed cells and 13 SRAM macros. Every
+ten-year, always-on grade. It has 73,732 placed cells and 13 SRAM macros. Every
 port, flit, register and ordering rule is fixed in "Giglio-LLC interface", which this
 page does not repeat. Here we explain how the block meets that contract and why it is
 laid out and clocked as it is.
@@ -430,12 +430,31 @@ Cells have M1 and M2 rails. Straps are on M8 (horizontal) and M9 (vertical) only
 the block's supply pins are its M9 straps. Via stacks join the M9 straps to the rails
 and to the macros' M4 power pins.
 
-The limit is a static drop of 2% per rail. The sign-off command judges it at the typical
-corner's power and supply (0.70 V), which allows 14 mV. We set the strap pitch for 2% of
-the slow corner's 0.63 V, 12.6 mV, so the limit holds at either supply. The macros are
-counted at 1.5 mW for each tag macro and 3 mW for the monitor macro, 21 mW in all (about
-2.1 mA and 4.3 mA each at 0.70 V). The cells' share comes from the workload run of the
-testbench. The block is one flat level, so the whole 2% is its own.
+The limit is a static drop of 2% per rail, which the sign-off command judges at the
+typical corner's power and supply (0.70 V), so 14 mV. The M9 pairs stand in every gap of
+the macro row and over every macro, at most 27 um apart, and the M8 straps tie them
+together every ten row pairs. The pitch is derived from the power that the sign-off
+measured on the workload run (run record "Sign-off of record from a fresh clone"):
+
+=================================  ========  =======  ==================================
+Load                               Power     Current  Drop that it causes
+=================================  ========  =======  ==================================
+cells (clock 3.9, flops 7.8,       27.4 mW   39 mA    0.42 uA per um of rail in dense
+logic 15.7 mW)                                        logic, 1.1 mV between pairs 27 um
+                                                      apart, 0.2 mV in the via stack
+tag macro, each (Liberty 2.6 mW    4.1 mW    5.8 mA   0.7 mV along its M4 pins
+and the 1.5 mW allowance)
+monitor macro (2.6 mW and 3 mW)    5.6 mW    8.0 mA   1.0 mV along its M4 pins
+whole block                        81.9 mW   117 mA
+=================================  ========  =======  ==================================
+
+A rail is M1 and M2 together, 28 ohm/um, and drops i r L^2 / 8 between straps L apart, so
+the estimate is about 2.3 mV at the worst spot. The sign-off found 5.9 mV (0.84%), at a
+clock root buffer among the monitor counters in the north band, where the current is
+denser than the average the estimate takes. That leaves 8 mV of the 14 mV in hand. Since
+the rail drop grows as L^2, the pairs could stand about 1.5 times as far apart before
+that spot reached 2%. The block is one flat level, and its M9 straps are its supply
+pins, so the drop above them belongs to the chip's grid.
 
 Clocks
 ------
@@ -448,6 +467,36 @@ top. Skew is 80 ps at most over every ``clk`` sink, the 13 SRAM clock pins inclu
 because the macros launch the RAM-to-RC paths and capture the IS paths. Insertion delay
 is 350 ps at most at each corner, of which we expect about 250 ps to be unshared between
 any two flops.
+
+The 350 ps are budgeted by level as below. A path through a clock gate has shorter
+trunks, since the tree builder balances the gated branches against the rest. The
+measured figures are the latest sink of each kind at the slow corner, from the
+clock-level report of the final layout (run record "Sign-off of record from a fresh
+clone"). At the fast corner the latest register is clocked at 192.1 ps and the latest
+macro at 193.3 ps.
+
+=====================================  ========  ===================  ===================
+Level                                  Budget    Latest register      Latest macro
+                                                 (behind a gate)
+=====================================  ========  ===================  ===================
+root buffer, with the wire from        35 ps     32.3 ps              32.3 ps
+``clk``
+trunks (5 to 7 levels on M6 and M7)    210 ps,   169.4 ps (5)         205.8 ps (7)
+                                       175 ps
+                                       ahead of
+                                       a gate
+last level                             35 ps     31.7 ps              29.4 ps
+SRAM clock buffer                      50 ps                          48.5 ps
+clock gate                             35 ps     34.1 ps
+branch behind the gate (two levels)    60 ps     57.2 ps
+Total                                  350 ps    324.8 ps             315.9 ps
+=====================================  ========  ===================  ===================
+
+A path takes the root, its trunks and the last level, and then either an SRAM buffer
+(330 ps in all) or a clock gate with its branch (340 ps), so no path passes 350 ps while
+each level keeps its budget. The earliest register is clocked at 292.6 ps, so the skew is 32.2 ps. The
+trunks of both paths are within 6 ps of their budget, and the latest register keeps
+25 ps of the 350 ps in hand.
 
 ``bus_clk`` enters at the north edge above the bus column and stays in that column,
 where all its 1,152 flops are.
@@ -577,6 +626,60 @@ placed cells, the depth is set to 8, the value that comes nearest. Synthesis the
 is corrected to these figures. The request credits of "Giglio-LLC interface, Link rules"
 follow the depth. With 8 entries the testbench's workload run still measures 0.75 lookups per
 clock, since the credit loop to the mesh stop is shorter than 8 clocks.
+
+The placed cells of the final layout break down as follows. The counts come from the
+cell report that ``make`` writes from the final netlist and DEF (run record "Sign-off of
+record from a fresh clone"). Logic is counted in the unit whose registers or macros its
+outputs reach, and a cell whose outputs reach several units is counted once as shared.
+
+==============================================  ========  ==========
+Placed cells                                    Cells     Registers
+==============================================  ========  ==========
+way slices (12)                                 15,678    6,516
+monitor hit counters                            6,258     3,072
+monitor channel and write-back buffer           3,990     840
+victim select                                   2,223     281
+way allocator                                   2,014     223
+request queue                                   1,474     654
+bus registers                                   1,152     1,152
+response queue                                  1,050     565
+monitor configuration                           1,037     195
+bank command queue                              471       231
+request pipe                                    425       266
+configuration registers                         396       115
+epoch counter                                   358       65
+fill buffer                                     324       131
+issue control, init sequencer, reset and other  115       33
+logic that reaches only output ports            1,203
+logic shared by several units                   6,784
+logic rebuilt by timing repair                  2,146
+timing and slew repeaters                       13,264
+hold buffers                                    5,580
+fixed bus repeaters                             5,760
+``scan_en`` buffer tree                         1,062
+clock tree buffers (the 270 clock gates are     818
+counted with their units)
+port buffers                                    150
+Total                                           73,732    14,339
+taps (physical only, not in the total)          9,500
+==============================================  ========  ==========
+
+Synthesis gives 47,791 cells, so the layout adds about 26,000. Four shares set the total.
+The timing and slew repeaters sit on 5,335 nets. About a third of them are on nets that
+span more than 100 um, mostly between the way channels and the north band, where the
+slow corner's wire on M2 to M5 needs a repeater every few tens of microns to keep the
+120 ps slew limit. Half are on nets shorter than 50 um, and there they mostly isolate weak
+drivers (``FAx1`` outputs and the ``SDFHx1`` flops, whose ``QN`` also feeds the next
+flop's scan input) from their loads. The hold buffers are set by the end-of-life derate:
+the capture clock takes the late cell derate of 1.092 and the launch clock the early 0.95,
+so the unshared part of the tree between two neighbours costs about 15 ps at the fast
+corner, on top of the 8 ps hold uncertainty and the flow's 10 ps hold margin. A scan
+input has only the flop's clock-to-output ahead of it, so 4,397 of the 5,580 hold buffers
+(80%) are on scan inputs, and 1,035 on functional data inputs. The fixed bus repeaters are
+five per bus bit, for 1,152 bits across the 390 um die. The taps follow the 40 um pitch in
+the bands (ten to a row) and one to each channel piece in the macro row, also ten to a
+row, over 950 rows. A lower price of area against timing in the repair was tried at
+placement and gave more cells, not fewer (run record "Placed cells by kind and unit").
 
 SLVT cells may be at most 28% of the cells, about 14,000 of 50,000. Flops and clock
 buffers are RVT or LVT, so the share goes to logic on long paths, and about a third of

@@ -20,6 +20,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 01:24  00:53 / 1629e7c         sign-off     +79.1   0        +7.6   0         0    11,795   signoff_full1
 12-24 02:20  d4c9407 / d4c9407       routed       +47.4   0        +8.9   0         0    11,410   bus_tracks_monitor_channel
 12-24 02:38  d4c9407 / d4c9407       sign-off     +61.6   0        +8.9   0         0    11,410   signoff_full2
+12-24 03:49  08f9aa1, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   signoff_record
+12-24 03:58  08f9aa1 / price trial   clock tree   +71.7   0        --     --        --   --       cell_breakdown
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run

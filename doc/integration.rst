@@ -1,0 +1,183 @@
+Giglio-LLC integration notes
+============================
+
+Giglio-LLC is a hardened block of 390.42 x 260.82 um that holds the tag pipeline, the
+utility monitor and the way allocator of one last-level cache slice, with 12 tag SRAMs
+and one monitor SRAM. It is delivered as GDS with a LEF abstract, the scan-inserted
+netlist, a timing model for each corner, SPEF for each corner, a hand-off SDC for each
+mode, the pin order and the clock-trunk report. ``make`` writes them to
+``build/handoff/``. These notes give what the chip needs to place, feed, clock and test
+it. Every figure comes from the layout of record (run record "Sign-off of record from a
+fresh clone") unless it says otherwise. The port-level contract is "Giglio-LLC
+interface", and the reasons behind the layout are in "Giglio-LLC specification".
+
+Outline and pins
+----------------
+
+The die is 390.42 x 260.82 um (101,829 um2) with its long edges north and south, and
+the core is inset by 2.16 um on every side. The outline has been fixed since RTL freeze.
+The block routes signals on M2 to M7 and uses M8 and M9 for its supply grid.
+
+=====  ======  ======================================================  =====================
+Edge   Layer   Ports                                                   Neighbour
+=====  ======  ======================================================  =====================
+N      M5      ``clk``, ``bus_clk``, ``rst_n``, the request and         mesh stop, clock and
+               response links, ``scan_en``, ``scan_in``, ``scan_out``  reset, test
+S      M5      ``bank_valid``, ``bank_ready``, ``bank_op``,            data banks
+               ``bank_set``, ``bank_way``, ``bank_txn``
+W      M6      ``bus_we_in``, ``bus_ew_out``                           west bus neighbour
+E      M6      ``bus_we_out``, ``bus_ew_in``                           east bus neighbour
+=====  ======  ======================================================  =====================
+
+``giglio_llc.pins`` lists every port bit on a line of its own: the port, its edge
+(``N``, ``S``, ``E`` or ``W``), its layer and its offset in um along that edge from the
+die's south-west corner (x on the north and south edges, y on the west and east ones).
+Lines that start with ``#`` are comments. The file is generated from the floorplan and
+must not be edited.
+
+The mesh stop takes the north-edge ports: ``req_credit`` at 13.0 um, ``req_flit`` from
+14.8 to 182.6 um, ``req_valid`` at 184.3 um, then ``rst_n``, ``clk`` (195.2 um, the
+centre of the edge) and ``scan_en``, and ``rsp_credit``, ``rsp_flit`` and ``rsp_valid``
+from 206.5 to 377.0 um. ``bus_clk`` enters at 168.8 um, above the bus column. The scan
+ports are spread along the same edge. The data banks take the south-edge ports, from
+180.7 to 209.7 um.
+
+The two bus directions share one pin order on both side edges. Bit i of ``bus_we_in``
+on the west edge and bit i of ``bus_we_out`` on the east edge stand at the same offset
+on the same M6 track, and so do bit i of ``bus_ew_in`` (east) and ``bus_ew_out``
+(west). The bus bits occupy 15.4 to 162.6 um on both edges, alternating between the two
+directions. A bus neighbour therefore reads the same file whichever side it is on: the
+west neighbour drives ``bus_we_in`` and takes ``bus_ew_out`` at the offsets listed for
+the west edge, and the east neighbour does the same with ``bus_ew_in`` and
+``bus_we_out`` on the east edge, so the pins of two slices placed side by side line up.
+
+Supplies
+--------
+
+The block has one supply, VDD and VSS at 0.70 V typical (0.63 V at the slow corner).
+Its supply pins are its 23 VDD and 23 VSS straps on M9, which run the full height of
+the core. Each strap is 0.45 um wide, a VDD and a VSS strap stand 0.8 um apart as a
+pair, and the pairs are 15.2 to 26.6 um apart, one down the middle of every macro and
+of every gap between macros. The chip's M9 or upper grid joins them anywhere along their
+length.
+
+On the workload run the block draws 81.9 mW at the typical corner, 117 mA on each rail.
+By the instance power of that run, booked to the nearest strap, a strap carries about
+5 mA on average and up to about 8 mA (the one beside the monitor macro). The block's own
+static drop is 5.9 mV (0.84%) at the worst point, with the M9 straps taken as ideal
+sources, so of the 2% per rail the chip's grid has 1.16% left down to the M9 straps.
+
+Route-over rules: the chip must not route signals over the block on any layer up to M7,
+and M8 is the block's own mesh. Above the block only M9 is shared, and only along the
+straps, which are the block's pins. The LEF abstract carries these obstructions.
+
+Clocks
+------
+
+``clk`` (900 MHz) and ``bus_clk`` (800 MHz) are asynchronous to each other, and no path
+joins them. Each enters at the north edge and drives its own tree. The insertion delays
+below are the arrivals at the register clock pins with the grade's late derates, from the
+clock-level report of the final layout, and the chip's clock tree should balance the
+block's registers against them.
+
+=========  ======  ===================  ==================  ==========================
+Clock      Corner  Registers            SRAM clock pins     Mean arrival (sign-off)
+=========  ======  ===================  ==================  ==========================
+``clk``    SS      292.6 to 324.8 ps    296.4 to 315.9 ps   290.8 ps
+``clk``    FF      175.5 to 192.1 ps    180.3 to 193.3 ps   177.1 ps
+bus_clk    SS      178.0 to 181.1 ps                        168.8 ps
+bus_clk    FF      109.0 to 112.3 ps                        106.8 ps
+=========  ======  ===================  ==================  ==========================
+
+The sign-off command takes the mean arrival without derate, and the hand-off SDC adds it
+to the port delays, so the port budgets below count from the mean clock arrival inside
+the block. Skew over all ``clk`` sinks is 32.2 ps at SS and 17.9 ps at FF. The trunks run
+on M6 and M7 (99.3% of their routed length), and only the last level's nets use lower
+layers.
+
+Reset
+-----
+
+Only the main domain has a reset. ``rst_n`` is asynchronous and must stay low for at
+least 16 ``clk`` cycles, with ``clk`` running. It passes a two-flop synchronizer, so the
+block enters and leaves reset two to three cycles after ``rst_n`` changes. After the
+reset ends, the block spends 2,048 cycles writing every set invalid and then returns its
+8 request credits, one pulse a cycle. During reset and initialization ``req_credit``,
+``rsp_valid`` and ``bank_valid`` stay low. The mesh stop must be reset with the block and
+must return response credits only after it has seen the first ``req_credit`` pulse.
+The bus registers have no reset, and ``rst_n`` never reaches them.
+
+Obligations of the neighbours
+-----------------------------
+
+The mesh stop sends a request flit only when it holds a credit (8 after
+initialization), at most one a cycle, and returns one ``rsp_credit`` pulse for each
+response buffer that it frees. The data bank takes a command when ``bank_ready`` is
+high in the cycle ``bank_valid`` is high, and must keep the order of commands to one set
+and way: a command that reaches a set and way before an earlier ``FILL`` or
+``FILL_EVICT`` to it has written its data (matched by ``bank_txn``) must be held until
+that data is written, while commands to other sets and ways go on. The block does not
+wait for fill data.
+
+The port budgets are the share of the cycle that the block leaves to the outside,
+counted from the mean clock arrival inside the block:
+
+========================  ==================  ============  ============================
+Interface                 Ports               Clock         Outside may use, input and
+                                                            output
+========================  ==================  ============  ============================
+mesh request, response    ``req_*``,          ``clk``       445 ps of 1,111 ps
+                          ``rsp_*``
+data bank                 ``bank_*``          ``clk``       390 ps of 1,111 ps
+I/O bus                   ``bus_*``           ``bus_clk``   625 ps of 1,250 ps
+scan, functional mode     ``scan_in``,        own chain's   40% of the period
+                          ``scan_out``        clock
+========================  ==================  ============  ============================
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driving it and every output with a
+5 fF load, and with a minimum delay of 0 outside, so the block meets hold at its ports
+without any delay from the neighbours.
+
+Scan
+----
+
+Every flop is a scan flop, on 16 chains that never mix clocks. Chains 0 to 13 are on
+``clk`` with 941 or 942 flops each, and chains 14 and 15 are on ``bus_clk`` with 576
+each. ``scan_in[n]`` and ``scan_out[n]`` are chain n's ends. Shift runs at 100 MHz on
+both clocks, so loading the longest chain takes 9.4 us. The scan flops pass their data
+inverted, and a chain of odd length ends on an inverter, so no chain inverts its
+pattern as a whole. ``scan_en`` is high for shift and is also the test enable of every clock
+gate. In the shift-mode SDC it may arrive up to 4 ns after the clock edge at 100 MHz,
+and the scan ports may use 40% of the shift period outside the block.
+
+Timing views
+------------
+
+The timing model covers the functional mode at the slow and fast corners
+(``giglio_llc_slow.lib``, ``giglio_llc_fast.lib``), each written in a session of its own.
+Scan timing is given by the shift-mode SDC with the netlist and SPEF, not by a model.
+The SRAM macros have a typical Liberty view only. The sign-off and the views time them
+with that view and the grade's macro derates (1.144 late, 0.90 early), so every figure
+that rests on an SRAM path is an estimate.
+
+Power
+-----
+
+On the testbench's workload run the block draws 81.9 mW at the typical corner: 27.4 mW
+in the cells (clock tree 3.9 mW, flops 7.8 mW, logic 15.7 mW) and 54.5 mW in the macros,
+which is their Liberty power (2.6 mW for each tag macro and for the monitor macro) plus
+the specification's allowance of 1.5 mW for each tag macro and 3 mW for the monitor.
+Leakage at the typical corner is 1.7 mW, almost all of it in the macros' views.
+
+What was not checked
+--------------------
+
+- Antennas: the ASAP7 kit has no antenna rules, so the sign-off command reports the
+  check as not applicable.
+- SRAM timing at SS and FF rests on the macros' typical view with the grade's derates.
+- DRC is judged against the kit's deck, which also flags classes of marker that every
+  stock ASAP7 block has. The sign-off counts none beyond those.
+- The sign-off's checks of frozen placement, rebuilt levels, fault coverage and the
+  lock of lower levels do not apply to one flat block.
+- No test patterns are delivered. The chains were shifted in simulation through every
+  flop, but no ATPG was run.
