@@ -52,12 +52,15 @@ early: $(PLACED_DEF)
 
 # Hand-off views
 # GDS, LEF abstract, a timing model for each corner, the scan-inserted netlist, SPEF for
-# each corner, the constraints of both modes, the pin order and the trunk-layer report.
+# each corner, the resolved constraints of both modes at each corner, the pin order and the
+# trunk-layer report.
 HANDOFF := build/handoff
 FAST_LIBS := $(subst _SS_,_FF_,$(filter-out %fakeram7_2048x39.lib %fakeram7_256x256.lib,$(SLOW_LIBS))) \
 	$(foreach macro,$(SYN_MACROS),$(LIB_DIR)/$(macro).lib)
+HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,giglio_llc.gds giglio_llc.def giglio_llc.v \
-	giglio_llc.slow.spef giglio_llc.fast.spef giglio_llc_func.sdc giglio_llc_shift.sdc \
+	giglio_llc.slow.spef giglio_llc.fast.spef \
+	$(foreach mode,$(HANDOFF_MODES),giglio_llc_$(mode).sdc giglio_llc_$(mode)_fast.sdc) \
 	giglio_llc.pins giglio_llc_slow.lib giglio_llc_fast.lib giglio_llc.lef trunk_layers.rpt)
 
 .PHONY: handoff
@@ -67,24 +70,52 @@ $(HANDOFF)/giglio_llc.%: $(FINAL)/giglio_llc.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF)/giglio_llc.pins: flow/giglio_llc.pins
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef: $(FINAL)/giglio_llc.gds flow/timing_model.tcl
+# Parasitics, extracted from the final DEF as sign-off extracts them. The kit has one set
+# of extraction rules, so both corners get the same file.
+$(HANDOFF)/giglio_llc.slow.spef: $(FINAL)/giglio_llc.def flow/handoff_spef.tcl flow/layer_rc.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL)/giglio_llc.slow.spef \
+	SPEF_LIB=$(firstword $(SLOW_LIBS)) SPEF_LEFS="$(SYN_LEFS)" SPEF_DEF=$< SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+		SPEF_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(HANDOFF)/handoff_spef.log 2>&1 \
+		|| { tail -n 20 $(HANDOFF)/handoff_spef.log; exit 1; }
+
+$(HANDOFF)/giglio_llc.fast.spef: $(HANDOFF)/giglio_llc.slow.spef
+	cp $< $@
+
+# Constraints of each mode, resolved on the final layout into plain SDC
+# The port delays hold the clock arrivals of one corner, so each corner has its own file:
+# giglio_llc_MODE.sdc is the slow corner's and giglio_llc_MODE_fast.sdc the fast one's.
+# handoff_sdc: mode, corner, libraries
+define handoff_sdc
+	@mkdir -p $(@D)
+	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(FINAL)/giglio_llc.def \
+		HANDOFF_SPEF=$(HANDOFF)/giglio_llc.$(2).spef HANDOFF_SDC=constraints/giglio_llc_$(1).sdc \
+		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@ \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$(1)_$(2).log 2>&1 \
+		|| { grep -E '^FAIL' $(HANDOFF)/sdc_$(1)_$(2).log || tail -n 20 $(HANDOFF)/sdc_$(1)_$(2).log; exit 1; }
+endef
+HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(FINAL)/giglio_llc.def
+
+$(HANDOFF)/giglio_llc_%_fast.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.fast.spef
+	$(call handoff_sdc,$*,fast,$(FAST_LIBS))
+
+$(HANDOFF)/giglio_llc_%.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.slow.spef
+	$(call handoff_sdc,$*,slow,$(SLOW_LIBS))
+
+$(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef &: $(FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.slow.spef flow/timing_model.tcl
+	@mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/giglio_llc.slow.spef \
 		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_slow.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_slow.log; exit 1; }
 
-$(HANDOFF)/giglio_llc_fast.lib: $(FINAL)/giglio_llc.gds flow/timing_model.tcl
+$(HANDOFF)/giglio_llc_fast.lib: $(FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.fast.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(FINAL)/giglio_llc.fast.spef \
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/giglio_llc.fast.spef \
 		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_fast.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_fast.log; exit 1; }
@@ -95,12 +126,123 @@ $(HANDOFF)/trunk_layers.rpt: $(FINAL)/giglio_llc.def
 	@mkdir -p $(@D)
 	cp $(OWN_DIR)/trunk_layers.rpt $@
 
+# Agreement of the hand-off views with the final layout
+# Each corner and mode: the delivered netlist, SPEF and hand-off SDC against sign-off's
+# worst slacks, then the timing model's port slacks against that flat run. The LEF
+# abstract is checked against the pin order and the layout. Run it after make signoff.
+AGREEMENT := $(HANDOFF)/agreement
+SIGNOFF_REPORT ?= build/signoff/giglio_llc/report.json
+AGREEMENT_CORNERS := slow fast
+AGREEMENT_CHECKS := $(foreach corner,$(AGREEMENT_CORNERS),$(foreach mode,$(HANDOFF_MODES),flat_$(corner)_$(mode) model_$(corner)_$(mode))) lef
+signoff_corner_slow := SS
+signoff_corner_fast := FF
+corner_libs_slow = $(SLOW_LIBS)
+corner_libs_fast = $(FAST_LIBS)
+corner_sdc_slow = $(HANDOFF)/giglio_llc_$(1).sdc
+corner_sdc_fast = $(HANDOFF)/giglio_llc_$(1)_fast.sdc
+
+.PHONY: handoff-agreement handoff-agreement-selftest agreement-always
+agreement-always:
+
+# agreement_run: folder, name, check, settings. The exit status goes to FOLDER/NAME.status.
+define agreement_run
+	@mkdir -p $(1)
+	@{ VIEW_CHECK=$(3) VIEW_NAME=$(2) VIEW_TOP=giglio_llc $(4) \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/view_agreement.tcl ; } \
+		> $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
+	@grep -E '^(FAIL|note)' $(1)/$(2).log || true
+endef
+
+# flat_settings: corner, mode, SDC, results
+flat_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_LEFS="$(SYN_LEFS)" VIEW_NETLIST=$(HANDOFF)/giglio_llc.v \
+	VIEW_SPEF=$(HANDOFF)/giglio_llc.$(1).spef VIEW_SDC=$(3) VIEW_MODE=$(2) \
+	VIEW_SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_SIGNOFF_CORNER=$(signoff_corner_$(1)) VIEW_RESULTS=$(4)
+
+# model_settings: corner, SDC, model, flat results, results
+model_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_MODEL=$(3) \
+	VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/giglio_llc.lef" \
+	VIEW_NETLIST=$(HANDOFF)/giglio_llc.v VIEW_SDC=$(2) VIEW_FLAT_RESULTS=$(4) VIEW_RESULTS=$(5)
+
+# lef_settings: abstract, report
+lef_settings = VIEW_LEFS="$(SYN_LEFS)" VIEW_DEF=$(FINAL)/giglio_llc.def VIEW_ABSTRACT_LEF=$(1) \
+	VIEW_PINS=flow/giglio_llc.pins VIEW_RESULTS=$(2)
+
+define agreement_rules
+$(AGREEMENT)/flat_$(1)_$(2).status: $(HANDOFF)/giglio_llc.v $(HANDOFF)/giglio_llc.$(1).spef $(call corner_sdc_$(1),$(2)) \
+		flow/view_agreement.tcl agreement-always
+	$$(call agreement_run,$(AGREEMENT),flat_$(1)_$(2),flat,$$(call flat_settings,$(1),$(2),$$(call corner_sdc_$(1),$(2)),$(AGREEMENT)/flat_$(1)_$(2).tsv))
+
+$(AGREEMENT)/model_$(1)_$(2).status: $(AGREEMENT)/flat_$(1)_$(2).status $(HANDOFF)/giglio_llc_$(1).lib $(HANDOFF)/giglio_llc.lef \
+		agreement-always
+	$$(call agreement_run,$(AGREEMENT),model_$(1)_$(2),model,$$(call model_settings,$(1),$$(call corner_sdc_$(1),$(2)),$(HANDOFF)/giglio_llc_$(1).lib,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(AGREEMENT)/model_$(1)_$(2).tsv))
+endef
+$(foreach corner,$(AGREEMENT_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call agreement_rules,$(corner),$(mode)))))
+
+$(AGREEMENT)/lef.status: $(HANDOFF)/giglio_llc.lef $(FINAL)/giglio_llc.def flow/giglio_llc.pins flow/view_agreement.tcl \
+		agreement-always
+	$(call agreement_run,$(AGREEMENT),lef,lef,$(call lef_settings,$(HANDOFF)/giglio_llc.lef,$(AGREEMENT)/lef.rpt))
+
+# Every check runs, and the summary fails if any failed.
+handoff-agreement: $(AGREEMENT_CHECKS:%=$(AGREEMENT)/%.status)
+	@pass=0; fail=0; \
+	for check in $(AGREEMENT_CHECKS); do \
+		if [ "$$(cat $(AGREEMENT)/$$check.status)" = 0 ] && grep -q '^PASS' $(AGREEMENT)/$$check.log; then \
+			echo "pass  $$check"; pass=$$((pass + 1)); \
+		else \
+			echo "FAIL  $$check ($(AGREEMENT)/$$check.log)"; fail=$$((fail + 1)); \
+		fi; \
+	done; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+# Bad inputs, each of which must fail: the slow functional SDC with the clk inputs' -max
+# delay 100 ps later, the fast corner's model in place of the slow one, and an abstract
+# without its M8 and M9 obstructions
+SELFTEST := $(AGREEMENT)/selftest
+SELFTEST_CASES := late_inputs wrong_corner_model open_top_layers
+
+# agreement_expect_failure: case, FAIL line pattern
+define agreement_expect_failure
+	@if [ "$$(cat $(SELFTEST)/$(1).status)" = 0 ]; then \
+		echo "bad   $(1): passed on its bad input"; exit 1; \
+	elif grep -q -E '$(2)' $(SELFTEST)/$(1).log; then \
+		echo "ok    $(1): $$(grep -m1 -E '$(2)' $(SELFTEST)/$(1).log)"; \
+	else \
+		echo "bad   $(1): failed without '$(2)'"; tail -n 3 $(SELFTEST)/$(1).log; exit 1; \
+	fi
+endef
+
+handoff-agreement-selftest: $(SELFTEST_CASES:%=$(SELFTEST)/%.status)
+	$(call agreement_expect_failure,late_inputs,^FAIL late_inputs: setup)
+	$(call agreement_expect_failure,wrong_corner_model,^FAIL wrong_corner_model: .* apart)
+	$(call agreement_expect_failure,open_top_layers,^FAIL open_top_layers: no obstruction)
+	@echo "agreement checks: every bad input failed as it should"
+
+$(SELFTEST)/late_inputs.sdc: $(HANDOFF)/giglio_llc_func.sdc
+	@mkdir -p $(@D)
+	awk '!done && /^set_input_delay -clock clk -max/ { $$5 += 100; done = 1 } { print }' $< > $@
+
+$(SELFTEST)/late_inputs.status: $(SELFTEST)/late_inputs.sdc agreement-always
+	$(call agreement_run,$(SELFTEST),late_inputs,flat,$(call flat_settings,slow,func,$<,$(SELFTEST)/late_inputs.tsv))
+
+$(SELFTEST)/wrong_corner_model.status: $(AGREEMENT)/flat_slow_func.status $(HANDOFF)/giglio_llc_fast.lib agreement-always
+	$(call agreement_run,$(SELFTEST),wrong_corner_model,model,$(call model_settings,slow,$(HANDOFF)/giglio_llc_func.sdc,$(HANDOFF)/giglio_llc_fast.lib,$(AGREEMENT)/flat_slow_func.tsv,$(SELFTEST)/wrong_corner_model.tsv))
+
+$(SELFTEST)/open_top_layers.lef: $(HANDOFF)/giglio_llc.lef
+	@mkdir -p $(@D)
+	awk '/^  OBS/ { inside = 1 } inside && /^ *LAYER M[89] ;/ { skip = 2 } skip { skip--; next } { print }' $< > $@
+
+$(SELFTEST)/open_top_layers.status: $(SELFTEST)/open_top_layers.lef agreement-always
+	$(call agreement_run,$(SELFTEST),open_top_layers,lef,$(call lef_settings,$<,$(SELFTEST)/open_top_layers.rpt))
+
 # The utilization check reads the floorplan's DEF.
 $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
 # Whole sign-off: the command, then the project's own scripts
+# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: handoff flow-reports
-	signoff run $(CONFIG) -j $(THREADS)
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) check-own-selftest
 

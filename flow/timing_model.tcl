@@ -14,6 +14,10 @@ set ::clock_tree_built 1
 set ::timing_model_view 1
 source $::env(VIEW_SDC)
 
+# One model serves both modes, so scan_en is left free and keeps its arcs for shift. In
+# functional mode the chip holds it low by case analysis on the block's pin.
+unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name giglio_llc_$corner $::env(VIEW_DIR)/giglio_llc_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/giglio_llc.lef
