@@ -15,6 +15,9 @@ include tools/pnr.mk
 include model/model.mk
 include signoff/scripts/own_checks.mk
 
+# Scripts read the kit's place from the environment, which need not hold it.
+export FLOW_HOME
+
 .PHONY: all lock early signoff grade
 
 # The grade is generated from the kit and committed; this rebuilds it and fails if the

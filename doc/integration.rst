@@ -67,9 +67,11 @@ By the instance power of that run, booked to the nearest strap, a strap carries 
 static drop is 5.9 mV (0.84%) at the worst point, with the M9 straps taken as ideal
 sources, so of the 2% per rail the chip's grid has 1.16% left down to the M9 straps.
 
-Route-over rules: the chip must not route signals over the block on any layer up to M7,
-and M8 is the block's own mesh. Above the block only M9 is shared, and only along the
-straps, which are the block's pins. The LEF abstract carries these obstructions.
+Route-over rules: the block uses every layer from M1 to M9 over its whole outline (signals
+on M2 to M7, its mesh on M8 and its straps on M9), so the chip routes nothing over it. The
+LEF abstract obstructs M1 to M9 over the whole outline, and the chip reaches the supplies
+only at the M9 strap pins, which it joins with M9 straps of the same pitch running into
+the block's edges.
 
 Clocks
 ------
@@ -153,9 +155,21 @@ and the scan ports may use 40% of the shift period outside the block.
 Timing views
 ------------
 
-The timing model covers the functional mode at the slow and fast corners
-(``giglio_llc_slow.lib``, ``giglio_llc_fast.lib``), each written in a session of its own.
-Scan timing is given by the shift-mode SDC with the netlist and SPEF, not by a model.
+The flat views are the netlist, the SPEF (extracted as the sign-off extracts it, so one
+file serves both corners) and a plain SDC for each mode and corner:
+``giglio_llc_func.sdc`` and ``giglio_llc_shift.sdc`` for the slow corner,
+``giglio_llc_func_fast.sdc`` and ``giglio_llc_shift_fast.sdc`` for the fast one. A port
+delay there holds the block's clock arrival at that corner, which is why each corner has
+its own file. Together they give the sign-off's worst slacks to the picosecond.
+
+The timing model (``giglio_llc_slow.lib``, ``giglio_llc_fast.lib``), each written in a
+session of its own, covers the functional mode, and ``scan_en`` keeps its arcs. Shift
+timing is best read from the flat views with the shift SDC. The model's setup agrees with
+the flat views within 3.4 ps on every port group, and its hold within 1 ps except on the
+mesh request inputs, where it is pessimistic: ``req_flit`` hold reads 8 ps worse at the
+slow corner and 6 ps worse at the fast one, and single bits up to 26 ps (run record
+"Hand-off views agree with the final layout"). A chip that closes hold against the model
+there spends a few hold buffers that the flat views show it does not need.
 The SRAM macros have a typical Liberty view only. The sign-off and the views time them
 with that view and the grade's macro derates (1.144 late, 0.90 early), so every figure
 that rests on an SRAM path is an estimate.
