@@ -117,3 +117,73 @@ simulate = poppy sim -nospecify --seed 1 --threads $(TOOL_THREADS) --top $(1) +i
 # The rest of the build names the check by what it does
 .PHONY: equivalence
 equivalence: eqcheck
+
+.PHONY: mutant-eqcheck
+
+# Equivalence check of one mutant against the RTL from reset, in the unit or the whole block.
+# Only exit 0 passes, and 2 (no answer) fails.
+MUTANT ?= 104_way_slice_issue_fill
+MUTANT_SCOPE ?= unit
+MUTANT_WAY ?= 2
+MUTANT_WALL_S ?= 1200
+MUTANT_EQ = $(MUTANT_DIR)/$(MUTANT)_$(MUTANT_SCOPE)
+
+ifeq ($(MUTANT_SCOPE),block)
+MUTANT_TOP = $(SYN_TOP)
+MUTANT_SOURCES = $(notdir $(RTL_FILES))
+MUTANT_EQ_LIBS = $(SYN_LIBS)
+MUTANT_PARAM =
+MUTANT_RESET = rst_n: 0
+MUTANT_CLOCKS = clk, bus_clk
+MUTANT_CONTROL = control_rule: off
+else
+MUTANT_TOP = way_slice_unit
+MUTANT_SOURCES = $(MUTANT_UNIT_RTL) $(notdir $(MUTANT_UNIT))
+MUTANT_EQ_LIBS = $(MUTANT_LIBS)
+MUTANT_PARAM = WAY $(MUTANT_WAY)
+MUTANT_RESET = rst: 1
+MUTANT_CLOCKS = clk
+MUTANT_CONTROL =
+endif
+
+define MUTANT_JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: $(MUTANT_TOP)
+verilog_design2_top: $(MUTANT_TOP)
+liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(MUTANT_EQ_LIBS),'$(lib)')))]
+mode: reset
+reset: {$(MUTANT_RESET)}
+reset_cycles: 4
+unset_registers: coupled
+golden_x: free
+coarse_cells: true
+fine_cells: both
+clock: [$(MUTANT_CLOCKS)]
+$(MUTANT_CONTROL)
+constants: {scan_en: 0}
+budget_wall_s: $(MUTANT_WALL_S)
+threads: $(MUTANT_THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export MUTANT_JOB
+
+mutant-eqcheck:
+	rm -rf $(MUTANT_EQ)
+	mkdir -p $(MUTANT_EQ)/golden $(MUTANT_EQ)/mutant $(MUTANT_EQ)/run/in
+	cp rtl/*.v $(MUTANT_UNIT) $(MUTANT_EQ)/golden/
+	cp -r rtl $(MUTANT_EQ)/mutant/
+	cp $(MUTANT_UNIT) $(MUTANT_EQ)/mutant/rtl/
+	patch -s -p1 -d $(MUTANT_EQ)/mutant < tests/mutants/$(MUTANT).patch
+	cd $(MUTANT_EQ)/golden && gatesyn ref --top $(MUTANT_TOP) $(if $(MUTANT_PARAM),-G $(subst $(space),=,$(MUTANT_PARAM))) \
+		$(foreach lib,$(MUTANT_EQ_LIBS),--lib $(lib)) -o ../run/in/ref.v $(MUTANT_SOURCES) > ../ref.log 2>&1 \
+		|| { tail -n 20 ../ref.log; exit 1; }
+	cd $(MUTANT_EQ)/mutant/rtl && yosys -q -l ../../mutant.log -p "$(foreach lib,$(MUTANT_EQ_LIBS),read_liberty -lib $(lib);) \
+		read_verilog $(MUTANT_SOURCES); hierarchy -check -top $(MUTANT_TOP) $(if $(MUTANT_PARAM),-chparam $(MUTANT_PARAM)); \
+		proc; flatten; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr ../../run/in/net.v"
+	printf '%s\n' "$$MUTANT_JOB" > $(MUTANT_EQ)/run/job.yaml
+	cd "$$(realpath $(MUTANT_EQ)/run)" && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+		grep -h 'Verdict' eqcheck.log; \
+		test $$status -eq 0 || { echo "eqcheck: exit $$status, so not proved equal"; exit 1; }; }
