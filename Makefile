@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include model/model.mk
 include signoff/scripts/own_checks.mk
+include tests/mutants/mutants.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME

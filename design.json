@@ -65,7 +65,7 @@
       "+test=random +seed=2",
       "+test=sameset",
       "+test=ordering",
-      "+test=monitor",
+      "+test=monitor +saturation",
       "+test=quota",
       "+test=stalls",
       "+test=parity",

@@ -234,9 +234,29 @@ they were, and the skipped-sample count adds one. A taken sample does this:
   recency 11, gets the partial tag with recency 0, and every other valid slot adds one
   to its recency. No counter changes.
 
-Writing a partition's sample offset empties all 32 of its shadow entries. A shadow entry
-whose parity check fails when it is read is treated as empty; the bench cannot make such
-an entry, since ``ERR_INJECT`` reaches only the tag words.
+Room in the write-back buffer follows a fixed rule. The buffer has two places, each
+holding one updated shadow entry until it is written to the monitor's store. Cycles here
+are counted where lookups pass the monitor, in request order and at most one a cycle. On
+an idle block they pass it with the spacing of their flits, except behind the same-set
+hold.
+
+- At the end of each cycle that follows a cycle without a taken sample, the entry in the
+  lower place in use is written back, which frees the place.
+- At the end of the second cycle after a taken sample, its entry goes into the place
+  that holds the same entry, and keeps it even if that entry was just written back.
+  Otherwise it goes into the lower free place, counting one freed at that moment.
+- A sample is skipped exactly when a sample was taken in the cycle before it and the
+  places in use, plus one if a sample was taken two cycles before it, come to two or
+  more.
+
+So samples of one shadow entry share a place, and a sample that follows a cycle without
+a taken sample is always taken. For example, with samples of entries E, E, X, Y, E and X
+in cycles 0, 2, 3, 4, 5 and 6 of an idle block, only Y is skipped.
+
+Writing a partition's sample offset empties all 32 of its shadow entries and frees their
+places in the write-back buffer. A shadow entry whose parity check fails when it is read
+is treated as empty; the bench cannot make such an entry, since ``ERR_INJECT`` reaches
+only the tag words.
 
 Epochs and the allocator
 ------------------------
@@ -320,8 +340,10 @@ configuration against lookups               in request order, as if none overlap
 epoch end against lookups                   ordered by the epoch bit in each response
 quota install against lookups               ordered by the generation bit in each response
 a sample-offset write against samples       samples before it are applied, then emptied
-age-buffer room, write-back buffer room     free in timing; the flags in the response say
-                                            what happened, and the model follows them
+age-buffer room                             free in timing; the flag in the response says
+                                            what happened, and the model follows it
+write-back buffer room                      as the rule in Utility monitor gives, and
+                                            shown by the flag in the response
 ==========================================  ===============================================
 
 Latency and throughput

@@ -697,6 +697,80 @@ forwarding, the age buffers, the fill buffer and the monitor write-back buffer, 
 the stalls and bypasses stated here. Both check ownership, data, order and deadlock, at
 the smallest size at which requests collide.
 
+Verification
+------------
+
+The self-checking testbench drives the block through a mesh-stop model, a data-bank
+model and two bus streams, and compares every response, bank command and bus word with
+the reference model, which is written from "Giglio-LLC interface". Its twelve runs
+(random traffic with two seeds, same-set traffic, ordering, the monitor with counter
+saturation, quotas, stalls, parity errors, bank order, reset, the bus and the workload)
+take 5.8 s together in the sign-off command's simulator. The sign-off command also runs
+them on the synthesized and routed netlists, measures coverage and draws mutants.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The second whole sign-off left three of its 20 control mutants alive. One is now caught
+by a directed case, and the other two are proved to change nothing that a port or a
+macro pin can show.
+
+======  ===============================  ===================================  ==========================
+Mutant  Line                             Change                               Settled by
+======  ===============================  ===================================  ==========================
+101     ``rtl/umon_writeback_buffer.v``  ``slot_entry_0 == insert_entry``     case ``writeback_share``
+        line 70                          stuck at 0                           of the monitor run
+104     ``rtl/way_slice.v`` line 440,    condition ``issue_fill`` of the      model checking of the
+        way 2                            head's blocker clear stuck at 1      way slice and its drivers
+107     the same line, way 7             the same                             the same proof
+======  ===============================  ===================================  ==========================
+
+Mutant 101 stops the write-back buffer from overwriting an entry that waits in its lower
+slot. When a read holds the macro port, a second sample of that entry then takes the
+upper slot, and the buffer holds the entry twice. The room rule never lets a third
+sample of the entry in while both copies wait, so no lookup sees the two words merged.
+The only effect is a place too many in use, which skips a later sample, and the
+interface left write-back room free until now. "Giglio-LLC interface, Utility monitor"
+now gives the rule that the RTL implements, and the case ``writeback_share`` sends samples
+of entries E, E, X, Y, E and X in cycles 0, 2, 3, 4, 5 and 6 of an idle block, of which
+only Y may be skipped. The mutant skips the last X as well, and the monitor run fails.
+
+Mutants 104 and 107 clear the head slot's blocker bit in every clock, not only when the
+head fill issues. A blocker bit exists only for a valid fill that writes its way. While
+such a fill waits, every clock after initialization issues a lookup or the head fill, and
+the head fill then writes the same way, so the way is never free and no age entry drains
+early. The equivalence check gave no answer in mode ``reset``, on the whole block (15
+minutes) and on the way slice with its drivers (8 minutes), because it finds no relation
+between blocker bits that really differ. Model checking settles both. The mutant's
+blocker bits are kept beside the design's own in the way slice, with its real fill
+buffer, issue control, request pipe and initialization around it and every other input
+free, and ABC's PDR proves that the two sets of bits give the same ready entries in every
+clock where the way is free and the same ``drain_match`` after every drain. That holds
+from any power-up after a 4-clock reset, and it carries to the block, since no driver of
+the slice reads its outputs and free inputs only widen what is covered. A slice that
+never clears its bits fails the same proof in 15 clocks. ``make mutant-proofs`` runs all
+of this, and the run record "Mutant survivors 101, 104 and 107" gives the results.
+
+Coverage
+~~~~~~~~
+
+All runs together reach 821 of 823 lines (99.8%) and 317 of 318 branches (99.7%) of the
+RTL. The saturation of a hit counter is covered by the test ``saturation``, which follows
+the monitor test in its run because the bench may have only twelve runs. It raises the
+epoch length to 160,000 cycles, drives counter (6, 1) with 65,698 hits and reads it as
+65,535, and after the epoch end the halved count reads 32,767 and the quotas match the
+reference model. Partitions 0 to 5 are fixed at 9 ways in all, so partitions 6 and 7
+compete for the last way, which 6 gets only if the allocator reads the held count. The
+test adds about 3 s, and all twelve runs take 5.8 s.
+
+What stays uncovered is the default item of the bank command case in ``bank_queue``.
+Issue marks only opcodes 0 to 2 as lookups, and the opcode travels with the lookup to V2,
+so no lookup there carries code 3. The item is unreachable, and a comment at it says so.
+
+The mutant check now catches 18 of its 20 control mutants. Its own proof gives up on 104
+and 107 after about a minute, so it still lists them as survivors, although the proof
+above settles them.
+
 Targets
 -------
 

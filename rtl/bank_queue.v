@@ -76,6 +76,8 @@ module bank_queue #(
                     new_command = (v2_state == 2'd3);
                     new_op = BANK_EVICT;
                 end
+                // Unreachable: issue marks only opcodes 0 to 2 as lookups, and v2_op is the
+                // issued opcode, so v2_lookup never comes with code 3.
                 default: begin
                     new_command = 1'b0;
                 end

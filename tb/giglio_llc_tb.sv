@@ -1054,6 +1054,39 @@ module giglio_llc_tb;
     end_case();
   endtask
 
+  // Samples of one shadow entry share a write-back place ("Giglio-LLC interface, Utility
+  // monitor"). E, X and Y are entries 9 to 11 of partition 5. The sample of Y in cycle 4 finds
+  // E's place in use and E's second sample two cycles before, so it is skipped. The last sample
+  // finds only X's place in use, because E's two samples took one place.
+  task automatic case_writeback_share();
+    int        sets [3];
+    bit [29:0] tags [3];
+    int        entry [6] = '{0, 0, 1, 2, 0, 1};
+    int        offset [6] = '{0, 2, 3, 4, 5, 6};
+    bit        skipped [6] = '{0, 0, 0, 1, 0, 0};
+    foreach (sets[i]) begin
+      sets[i] = ((9 + i) << 6) | int'(model.offset[5]);
+      tags[i] = random_tag();
+    end
+
+    // resident lines at age 0, so that the case makes no fill and no age update
+    wait_idle();
+    for (int round = 0; round < 2; round++) begin
+      foreach (sets[i]) begin
+        lookup(OP_RD, 5, sets[i], tags[i]);
+        gap(4);
+      end
+    end
+
+    begin_case("writeback_share");
+    foreach (entry[i]) begin
+      at(offset[i]);
+      lookup(OP_RD, 5, sets[entry[i]], tags[entry[i]], 7);
+      expect_bits(56, 1, skipped[i]);
+    end
+    end_case();
+  endtask
+
   // offset write against a shadow entry filled under the old offset, which it must empty (16)
   task automatic case_offset_clear();
     bit [29:0] x;
@@ -1529,6 +1562,7 @@ module giglio_llc_tb;
 
     case_offset_clear();
     case_sample_burst();
+    case_writeback_share();
 
     // offset change with a tag recorded under the old offset
     for (int round = 0; round < 3; round++) begin
@@ -1783,6 +1817,56 @@ module giglio_llc_tb;
       random_lookup(70, mixed_sets[stimulus.below(mixed_sets.size())]);
       throttle(3);
     end
+  endtask
+
+  // Hit counter (6, 1) passes 65,535 within one epoch and must stay there. Partitions 0 to 5 are
+  // fixed at 9 ways in all, so 6 and 7 compete for the last way, which 6 wins only if the
+  // allocator reads the held count. A wrapped count would give it to 7.
+  task automatic test_saturation();
+    int        hit_set;
+    int        rival_set;
+    bit [29:0] tags [2];
+    int        fixed [6] = '{2, 2, 2, 1, 1, 1};
+
+    cycle_limit = cycle + 160000;
+    foreach (fixed[p]) begin
+      config_write(REG_FIXED + 8'(p), 32'h10 | 32'(fixed[p]));
+    end
+    config_write(REG_EPOCH_LEN, 32'd160000);
+    hit_set = (5 << 6) | int'(model.offset[6]);
+    rival_set = (5 << 6) | int'(model.offset[7]);
+    tags[0] = random_tag();
+    tags[1] = random_tag();
+    tags[1][15:0] = tags[0][15:0] ^ 16'h1;
+
+    // Two tags of one sampled set in turn hit each other at recency 1. The same-set hold
+    // spaces them two cycles apart, so no sample is skipped.
+    for (int i = 0; i < 1000; i++) begin
+      lookup(OP_RD, 7, rival_set, tags[i % 2]);
+      throttle(4);
+    end
+    for (int i = 0; i < 65700; i++) begin
+      lookup(OP_RD, 6, hit_set, tags[i % 2]);
+      throttle(4);
+    end
+    wait_idle();
+    config_read(REG_HITS + 8'(16 * 6 + 1));
+    expect_bits(21, 32, 32'd65535);
+    config_read(REG_HITS + 8'(16 * 7 + 1));
+
+    // epoch end 4,096 cycles after the restart, then the allocator's run
+    config_write(REG_EPOCH_LEN, 32'd4096);
+    wait_idle(0);
+    gap(4096 + 1500);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      config_read(REG_QUOTA + 8'(p));
+      if (p >= 6) begin
+        expect_bits(21, 4, p == 6 ? 2 : 1);
+      end
+    end
+    config_read(REG_QUOTA_GEN);
+    config_read(REG_HITS + 8'(16 * 6 + 1));
+    expect_bits(21, 32, 32'd32767);
   endtask
 
   task automatic test_stalls();
@@ -2299,6 +2383,10 @@ module giglio_llc_tb;
         start_block(0);
         test_quota();
       end
+      "saturation": begin
+        start_block(0);
+        test_saturation();
+      end
       "stalls": begin
         mesh.response_buffers = 1;
         start_block(0);
@@ -2330,6 +2418,12 @@ module giglio_llc_tb;
         finish_run();
       end
     endcase
+
+    // The bench is held to twelve runs, so the long saturation test may follow another.
+    if ($test$plusargs("saturation")) begin
+      wait_idle();
+      test_saturation();
+    end
     wait_idle();
     finish_run();
   end
