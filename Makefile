@@ -249,6 +249,7 @@ signoff: handoff flow-reports
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) check-own-selftest
+	$(MAKE) mutant-proofs
 
 # Continuous integration, as .ci/run calls it
 CI_STEPS := ci-lock ci-grade ci-function ci-place ci-equivalence ci-early ci-floorplan ci-selftest
