@@ -23,6 +23,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 03:49  08f9aa1, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   signoff_record
 12-24 03:58  08f9aa1 / price trial   clock tree   +71.7   0        --     --        --   --       cell_breakdown
 12-24 06:10  08f9aa1 RTL, new bench   mutants      --      --       --     --        --   --       mutant_survivors
+12-24 06:30  e74c83e, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_0
+12-24 07:47  e74c83e hand-off views  agreement    +61.6   0        +8.9   --        --   --       view_agreement
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
