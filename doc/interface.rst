@@ -168,7 +168,8 @@ initialization ``req_credit``, ``rsp_valid`` and ``bank_valid`` are low, flits a
 ``rsp_credit`` pulses are ignored, and ``bank_ready`` is not looked at. After
 initialization all lines are invalid, every hit counter is zero, every partition's
 quota is 12, no fixed quota is set, the sample offset of partition p is p, the epoch
-length is 65,536 cycles, and the epoch and quota generation bits are 0.
+length is 65,536 cycles, and the epoch and quota generation bits are 0. From release
+1.1, ``ERR_COUNT`` is 0 and ``ERR_LOG`` is 0 (not valid) from the reset on.
 
 The first flit may be sent in the cycle after the mesh stop receives its first credit.
 
@@ -212,6 +213,15 @@ error: the response has the error flag, and its hit, way, state and victim field
 the set changes, no age update is buffered and no bank command is sent. Since the word
 is never rewritten by such a request, every later lookup of that set is an error too,
 until a reset. Configuration register ``ERR_INJECT`` lets a test create such a word.
+It inverts the parity of one fill's word, and a set with a bad word takes no more
+fills, so ``ERR_INJECT`` makes at most one bad way in a set.
+
+From release 1.1, each such request is also logged. ``ERR_COUNT`` counts the requests
+answered with the error flag because of a parity error, and ``ERR_LOG`` holds the set
+and the failing ways of the first of them in request order. Firmware reads the log,
+clears it by writing 0, and then sees the next failing set. Only lookups (``RD``,
+``WR``, ``INV``) read a set, so only they are logged and counted. A configuration
+error and a reserved opcode are neither.
 
 Utility monitor
 ---------------
@@ -305,6 +315,13 @@ Address        Name         Access  Content
 0x04           SKIP_COUNT   RO      skipped samples since reset, saturating at 2^32-1
 0x05           ERR_INJECT   RW      bit 0: the next fill writes its new word with the parity
                                     bit inverted; cleared by that fill
+0x06           ERR_COUNT    RO      bits [15:0]: requests answered with the error flag
+                                    because of a tag parity error since reset, saturating
+                                    at 65,535 (release 1.1)
+0x07           ERR_LOG      RW      bit 31 valid, bits [27:16] the ways whose tag words
+                                    failed parity (way w at bit 16+w), bits [10:0] the set,
+                                    of the first such request in request order since reset
+                                    or since the last accepted write (release 1.1)
 0x08 + p       OFFSET[p]    RW      bits [5:0]: sample offset of partition p
 0x10 + p       FIXED[p]     RW      bit 4 enable, bits [3:0] fixed quota of partition p
 0x18 + p       QUOTA[p]     RO      bits [3:0]: active quota of partition p
@@ -315,6 +332,11 @@ A ``FIXED`` write is refused when its value is above 12, or when the sum of the 
 fixed quotas would exceed 12. An accepted ``FIXED`` write is latched at the next epoch end
 and so changes the active quotas only at the install of that epoch's allocator run. A
 write made while a run is going on misses that run. Reads return zeros in unused bits.
+
+An ``ERR_LOG`` write of 0 clears the register, valid bit included. Any other value is
+refused with the error flag and changes nothing. Once valid, the log keeps its first
+request, and later parity errors only add to ``ERR_COUNT``. A write to ``ERR_COUNT`` is
+refused like any write to a read-only register.
 
 Where requests meet
 -------------------
@@ -344,6 +366,13 @@ age-buffer room                             free in timing; the flag in the resp
                                             what happened, and the model follows it
 write-back buffer room                      as the rule in Utility monitor gives, and
                                             shown by the flag in the response
+a parity-error lookup, then an ``ERR_LOG``  the read returns the lookup's set and ways
+or ``ERR_COUNT`` read right behind it       and the count that includes it (release 1.1)
+a parity-error lookup, then an ``ERR_LOG``  the lookup is logged first and the clear
+clear right behind it                       empties the log, so the next parity error is
+                                            the one logged (release 1.1)
+an ``ERR_LOG`` clear, then a parity-error   the clear comes first and the lookup is
+lookup right behind it                      logged (release 1.1)
 ==========================================  ===============================================
 
 Latency and throughput
