@@ -15,6 +15,7 @@ include tools/pnr.mk
 include model/model.mk
 include signoff/scripts/own_checks.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME

@@ -771,6 +771,87 @@ The mutant check now catches 18 of its 20 control mutants. Its own proof gives u
 and 107 after about a minute, so it still lists them as survivors, although the proof
 above settles them.
 
+ECO 1: the tag parity error log (release 1.1)
+---------------------------------------------
+
+Release 1.0 answers a lookup that meets a tag parity error with the error flag, and the
+set stays in error until a reset, so firmware cannot learn which set failed or how
+often. Release 1.1 adds ``ERR_COUNT`` and ``ERR_LOG`` (interface, Configuration
+registers). We make the change as an ECO on the routed release layout, because the
+outline, pins and clock insertion are already built into the chip around the block.
+
+The victim search already checks parity on all 12 ways in V1 and registers the result
+as ``v1_error``. It now also registers the 12 per-way flags beside it. In V2 the
+configuration block counts a lookup that fails parity and, when the log is empty, takes
+its ways and its set from ``v1_set``. A configuration request starts only when every
+earlier request has passed V2, and reads or clears in its access clock two clocks
+later, so a read or clear right behind an error lookup always sees that lookup logged.
+A clear right ahead of an error lookup is done at least six clocks before the lookup's
+V2. The logic sits in the north band next to the configuration registers.
+
+The change costs 52 flops (12 parity flags, the 16-bit count, and the 24 bits of the
+log) and about 220 gates. Of the released registers, only the configuration result
+registers (``result_data`` and ``result_error``) get new next-state logic.
+
+The patch
+~~~~~~~~~
+
+The patched RTL is synthesized as the release was. Synthesis maps much of the
+unchanged logic differently from the release, so the patch is found by function rather
+than by structure. Every net of the new netlist and of the layout's netlist is simulated
+on the same patterns, drawn for each register and input by name, and a register input
+whose value differs is a changed sink. Its cone is copied from the new netlist, except
+where a layout net already carries the same function. The released cells that only fed
+the old cones are removed. Before the patch is written, the edited layout netlist is
+proved equal to the new netlist at every register, macro and output, and a
+counterexample goes back into the patterns for another round. For this change the
+third round proved 82 changed sinks (52 new flops, 29 bits of ``result_data`` and
+``result_error``), with 273 cells added, 80 removed and 68 layout nets reused.
+
+New cells are placed on fill only, beside the placed cells on their nets, so no
+released cell moves. Each new flop is clocked from the nearest leaf of the ``clk`` tree
+and stitched into the chain of the nearest chain flop. Only the changed nets are routed
+again. Slew and hold are then repaired with buffers only, each moved onto fill, and fill
+is laid again in the gaps.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO also lays spare cells, so that a later change can be made in metal only. The
+clusters stand on a 40 um grid over every standard-cell region: the north and south
+bands, the six way channels, the monitor channel, the bus column and the strips along
+the edges. Each cluster holds 15 RVT cells:
+
+==================================  =====
+Cell                                Count
+==================================  =====
+``INVx2``                           2
+``BUFx2``                           2
+``NAND2x1``                         2
+``NOR2x1``                          2
+``AOI21x1``                         1
+``OAI21x1``                         1
+``AO22x1`` (the 2:1 mux, with an    1
+inverter for the select)
+``TIEHIx1`` and ``TIELOx1``         2
+``SDFHx1``                          2
+==================================  =====
+
+The kit has no 2:1 mux cell, so ``AO22`` with one of the inverters serves. Gate inputs
+and flop data inputs are tied low, outputs are open, and the gates are kept out of
+repair. The two flops of a cluster are clocked from the nearest leaf and stand back to
+back in the nearest chain, which keeps that chain's polarity. A later change then
+rewires only their data pins. The 82 clusters hold 1,230 cells, 1.7% of the released
+73,732. Every standard-cell site lies within 38.5 um (Manhattan) of a cluster centre.
+
+The error log's 273 new cells lie in the north band between x = 78 and 272 um, since the
+per-way flags sit beside the victim search and the count and log beside the
+configuration registers. Around their centre (178, 216) there are two clusters within
+40 um and five within 60 um, which hold 10 flops and 55 gates. The change needs 52 flops
+and about 220 gates, so it could not have been made from the spares, and a metal-only
+change of this size would need about five times their density in the north band. The
+spares are meant for fixes of a few gates, such as a wrong decode or a missing term.
+
 Targets
 -------
 
