@@ -253,7 +253,7 @@ signoff: handoff flow-reports
 	$(MAKE) mutant-proofs
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -273,6 +273,10 @@ ci-grade: grade
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/ci/function -j $(THREADS)
+
+# ECO 1: the patched copy's description and testbench
+ci-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco1 -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 

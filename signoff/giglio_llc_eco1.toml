@@ -35,11 +35,11 @@ sdc = ["constraints/giglio_llc_shift.sdc"]
 # kit macros, with the plain-write models the bench uses
 [[macro]]
 name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.v"]
+model = ["build/eco1/tb/models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.v"]
+model = ["build/eco1/tb/models/fakeram7_256x256.v"]
 
 # crossings
 [[crossing]]
