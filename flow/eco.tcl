@@ -247,6 +247,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin 5
+
+# Hold buffers can be slow to drive their loads, so slew is repaired once more.
+repair_design
 set repair_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {

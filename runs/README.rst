@@ -25,6 +25,9 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 06:10  08f9aa1 RTL, new bench   mutants      --      --       --     --        --   --       mutant_survivors
 12-24 06:30  e74c83e, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_0
 12-24 07:47  e74c83e hand-off views  agreement    +61.6   0        +8.9   --        --   --       view_agreement
+12-24 15:34  ECO 1 run 4             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
+12-24 15:43  ECO 1 run 5             sign-off     --      --       --     --        --   --       eco1_first_layout
+12-24 15:54  ECO 1 run 6             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run

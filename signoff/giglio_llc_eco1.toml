@@ -14,14 +14,93 @@ gds = "build/eco1/flow/final/giglio_llc.gds"
 start = "build/flow/final/giglio_llc.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "FILLER_*",
-    "eco1_*",
     "spare_*",
     "u_config.error_count*",
     "u_config.error_log*",
     "u_victim.v1_error_ways*",
+    # cells of the old result_data and result_error cones, removed by the patch
+    "_068611_",
+    "_068612_",
+    "_068613_",
+    "_068614_",
+    "_068615_",
+    "_068619_",
+    "_068620_",
+    "_068621_",
+    "_068622_",
+    "_068623_",
+    "_068624_",
+    "_068625_",
+    "_068626_",
+    "_068627_",
+    "_068628_",
+    "_068629_",
+    "_068630_",
+    "_068631_",
+    "_068632_",
+    "_068633_",
+    "_068634_",
+    "_068635_",
+    "_068636_",
+    "_068637_",
+    "_068638_",
+    "_068639_",
+    "_068640_",
+    "_068641_",
+    "_068642_",
+    "_068643_",
+    "_068644_",
+    "_068645_",
+    "_068646_",
+    "_068647_",
+    "_068648_",
+    "_068649_",
+    "_068650_",
+    "_068651_",
+    "_068652_",
+    "_068653_",
+    "_068654_",
+    "_068655_",
+    "_068656_",
+    "_068657_",
+    "_068658_",
+    "_068659_",
+    "_068660_",
+    "_068661_",
+    "_068662_",
+    "_068663_",
+    "_068664_",
+    "_068665_",
+    "_068668_",
+    "_068669_",
+    "_068670_",
+    "_068671_",
+    "_068672_",
+    "_068673_",
+    "_068674_",
+    "_068675_",
+    "_068676_",
+    "_068677_",
+    "_068678_",
+    "_068679_",
+    "_068686_",
+    "_068687_",
+    "_068688_",
+    "_080497_",
+    "_080498_",
+    "_080499_",
+    "rebuffer12828",
+    "rebuffer12829",
+    "rebuffer2980",
+    "rebuffer6209",
+    "rebuffer7867",
+    "rebuffer7868",
+    "rebuffer7869",
+    "rebuffer7870",
+    "rebuffer9043",
+    "rebuffer9044",
 ]
-reason = "fill is removed only under new cells and laid again; eco1_* are the patch's gates, spare_* the spare clusters, and the error_count, error_log and v1_error_ways registers the new flops on clock leaves"
+reason = "spare_* are the spare clusters' flops and the error_count, error_log and v1_error_ways registers the patch's flops, all new sinks of clock leaves; the named cells fed only the configuration result registers' old next-state logic and are removed by the patch"
 
 # modes
 [[mode]]

@@ -1,0 +1,91 @@
+ECO 1 on the release 1.0 layout: first layouts
+==============================================
+
+These runs took the release 1.0 routed database (the build of ``e74c83e``, whose layout
+is byte-identical to the release run's) through the ECO stage for the tag parity error
+log, on 8 threads, and judged the result with ``signoff run
+signoff/giglio_llc_eco1.toml --only logic,timing,layout,decks``. The function groups
+(bench, coverage, mutants, gate simulation) and the project's own checks were not run on
+the ECO's layout yet, and no fresh-clone ``make signoff`` was made.
+
+The patch
+---------
+
+Synthesis of the patched RTL gave 48,800 cells against the release's 47,791, and a
+structural comparison of the two netlists found 8,794 changed register inputs: synthesis
+maps much of the unchanged logic anew. A comparison by simulation signature over 1,024
+random patterns then found only the new registers, because the changed read mux of the
+configuration result registers differs only when ``cfg_addr`` holds a new address in the
+access clock, which random patterns almost never give. The combinational proof of the
+edited netlist against the new one catches that: each round adds the counterexample and
+64 neighbours of it to the patterns. With the error-log RTL the third round proved the
+patch::
+
+    Rounds: 3 (2 counterexamples, 130 patterns added)
+    Changed sinks: 82
+    New registers: 52
+    Cells added: 273
+    Layout nets reused as cone inputs: 68
+    Cells removed: 80
+
+The 82 sinks are the 52 new flops, 29 bits of ``result_data`` and ``result_error``. The
+patch starts like this (``build/eco1/patch/patch.tcl``, 1,909 lines)::
+
+    # New registers
+    eco_add_cell {u_config.error_count[0]$_SDFFE_PP0P_} SDFHx1_ASAP7_75t_R
+    eco_add_net {eco1__007972_}
+    eco_connect {u_config.error_count[0]$_SDFFE_PP0P_} QN {eco1__007972_}
+
+Layout runs
+-----------
+
+===  ====================================================================  =====  ======  =====  ====  ===  ===============
+Run  Change to the stage                                                   Moved  Setup   Hold   Slew  DRC  Result
+===  ====================================================================  =====  ======  =====  ====  ===  ===============
+1    patch, spares, route, fill                                            0      +103.4  -19.8  99    0    hold and slew
+2    + slew and hold repair, released cells dont_touch                     --     --      --     --    2    1 overlap
+3    + every placed cell dont_touch                                        --     --      --     --    4    2 overlaps
+4    + repair buffers placed on fill together, fill before the last route  8      +13.4   +8.5   95    0    8 cells moved
+5    + released cells locked                                               0      +13.4   +8.5   95    0    first sign-off
+6    + slew repair after hold repair                                       0      +13.4   +8.5   61    0    second sign-off
+===  ====================================================================  =====  ======  =====  ====  ===  ===============
+
+Slacks are in ps from the stage's own report on its extraction (both corners together),
+Slew counts the pins over a limit in that report. Run 1 left 1,830 ps of hold TNS, mostly
+on the new chain links (a new flop's QN straight into the next SI), and a released net
+(``_068604_``) that the patch gave 40 new loads, at 238 ps of slew. Repair with every
+placed cell dont_touch adds buffers only. Repair's legalizer and the router still
+shifted eight released cells by one to four sites::
+
+    _058853_ ('INVx1_ASAP7_75t_R', '158004', '211950', 'S') ('INVx1_ASAP7_75t_R', '157896', '211950', 'S')
+    rebuffer10001 ('INVx2_ASAP7_75t_SL', '338904', '166590', 'S') ('INVx2_ASAP7_75t_SL', '338472', '166590', 'S')
+
+so the stage now locks every released cell from the start and places them again at the
+end. The first sign-off run, on run 5's layout (stopped after the rtl check to take run 6), showed the hold buffers driving their
+loads at up to 198 ps (limit 120 ps)::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 46 pins over; worst rebuffer17068/A 0.1979 ns (at most 0.12), hold27043/Y 0.1976 ns (at most 0.12)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+            fail placement: 80 changes: _068611_ (removed), _068612_ (removed), ...
+            fail listed: 2 frozen.except names that match no change: FILLER_*, eco1_*
+
+so run 6 repairs slew once more after hold, and the frozen table lists the 80 removed
+cells by name and drops the two patterns that the check does not count (fill, and cells
+that are only added). Run 6 added 1,867 cells (273 patch cells, 1,230 spare cells and
+364 repair buffers), removed 80, moved and resized none, and rerouted the nets of the
+patch, the chains and the repair buffers.
+
+What is left
+------------
+
+The remaining slew misses in run 6 are on clock pins: 56 spare flops, whose nearest
+clock leaf is far enough that the leaf's wire to them is slow (the worst, cluster 59,
+at 161 ps in the stage's report against the clock limit), and four SRAM clock buffers.
+A spare flop should take a leaf that reaches it within the clock slew, or the clusters
+in those regions should carry fewer flops. The sign-off run on run 6's layout is
+recorded in the next section of this file when it ends.
