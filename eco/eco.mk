@@ -60,7 +60,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 eco-layout: $(ECO_FINAL)/giglio_llc.gds
 
-$(ECO_DIR)/stage.sha256: content-stamps-always
+$(ECO_DIR)/stage.sha256: content-stamps-always $(ECO_DIR)/patch/patch.tcl
 	$(call content_stamp,$(ECO_STAGE_INPUTS) $(ECO_DIR)/patch/patch.tcl $(RESULTS)/6_final.odb,"threads=$(FLOW_THREADS)")
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/stage.sha256

@@ -80,12 +80,49 @@ that are only added). Run 6 added 1,867 cells (273 patch cells, 1,230 spare cell
 364 repair buffers), removed 80, moved and resized none, and rerouted the nets of the
 patch, the chains and the repair buffers.
 
+Second sign-off run
+-------------------
+
+``signoff run signoff/giglio_llc_eco1.toml --only logic,timing,layout,decks`` on run 6's
+layout (8 threads, build of ``7cf5079``'s scripts) gave::
+
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+            note: placement: frozen.except allows 80 changes
+            note: clock_tree: frozen.except allows 216 changes
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst spare_59_sdfh_0/CLK 0.1383 ns (at most 0.12), spare_59_sdfh_1/CLK 0.1383 ns (at most 0.12)
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  macros       11 of 11 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+
+The DRC check had not ended when this record was written. The equivalence of the ECO's
+netlist with the patched RTL's synthesis, and with the patched RTL itself, passed in
+functional mode, as did setup and hold in both modes at every corner, and the frozen
+check with the release's pins, pin order, outline, placement and clock tree.
+
 What is left
 ------------
 
-The remaining slew misses in run 6 are on clock pins: 56 spare flops, whose nearest
-clock leaf is far enough that the leaf's wire to them is slow (the worst, cluster 59,
-at 161 ps in the stage's report against the clock limit), and four SRAM clock buffers.
-A spare flop should take a leaf that reaches it within the clock slew, or the clusters
-in those regions should carry fewer flops. The sign-off run on run 6's layout is
-recorded in the next section of this file when it ends.
+The only failing check is slew at the clock pins of the spare flops in clusters 53, 54,
+55 and 59, by up to 18 ps at SS. Their nearest clock leaf was chosen by its nearest
+sink, which can lie far from the leaf's buffer, so the branch to the spare flop is long.
+The stage now chooses the leaf whose buffer is nearest; that change was run only to the
+ECO stage's own report, in a second build folder, and is not signed off.
+
+Not run on the ECO's layout: the function groups (gate simulation, coverage, mutants;
+the patched bench passed lock, design and bench), the project's own checks, the hand-off
+views and their agreement runs, and a fresh-clone ``make signoff`` of both
+configurations. CI on a fresh clone with a bare environment and an empty HOME passed 9
+of 9 steps, the ECO's bench among them, in 10 min 43 s.
