@@ -212,6 +212,29 @@ proc eco_nearest_net {inst nets} {
     return $best
 }
 
+# The net whose driver is nearest a cell. A clock leaf is chosen so, since a flop far
+# from its leaf's buffer gets a long branch, and spare flops chosen by the nearest sink
+# missed the clock slew limit at the buffer's far side.
+proc eco_nearest_driver {inst nets} {
+    lassign [eco_centre $inst] x y
+    set best {}
+    set best_distance inf
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [eco_centre [$iterm getInst]] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+    }
+    return $best
+}
+
 proc eco_clock_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
@@ -222,7 +245,7 @@ proc eco_clock_pin {inst} {
 }
 
 # Clock
-# Connects a new flop to the nearest leaf of the clk tree, a net of the tree that drives
+# Connects a new flop to the leaf of the clk tree with the nearest buffer, a net that drives
 # flop clock pins and arrives uninverted. The tree is followed through buffers only, so
 # no gated leaf is taken, unless a clock gate is given, whose own leaves are then used.
 proc eco_connect_clock {inst {gate ""}} {
@@ -250,7 +273,7 @@ proc eco_connect_clock {inst {gate ""}} {
     if {[llength $leaves] == 0} {
         utl::error ECO 3 "No clock leaf found for [$inst getName]."
     }
-    set net [eco_nearest_net $inst $leaves]
+    set net [eco_nearest_driver $inst $leaves]
     [eco_clock_pin $inst] connect $net
     lappend ::eco_changed_nets [$net getName]
     return $net

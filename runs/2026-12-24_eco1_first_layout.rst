@@ -118,8 +118,12 @@ What is left
 The only failing check is slew at the clock pins of the spare flops in clusters 53, 54,
 55 and 59, by up to 18 ps at SS. Their nearest clock leaf was chosen by its nearest
 sink, which can lie far from the leaf's buffer, so the branch to the spare flop is long.
-The stage now chooses the leaf whose buffer is nearest; that change was run only to the
-ECO stage's own report, in a second build folder, and is not signed off.
+The stage now chooses the leaf whose buffer is nearest. That change was run once, to
+the ECO stage's own report, in a second build folder (run 7): no cell moved, setup
++12.1 ps and hold +8.7 ps, and the worst spare clock pin fell from 161 to 93 ps against
+that report's 60 ps clock-pin limit (sign-off's limit is 120 ps). 58 spare clock pins and
+six released clock or SRAM pins still stand over the 60 ps figure there. Run 7 has no
+sign-off run.
 
 Not run on the ECO's layout: the function groups (gate simulation, coverage, mutants;
 the patched bench passed lock, design and bench), the project's own checks, the hand-off
