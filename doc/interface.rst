@@ -333,8 +333,10 @@ fixed quotas would exceed 12. An accepted ``FIXED`` write is latched at the next
 and so changes the active quotas only at the install of that epoch's allocator run. A
 write made while a run is going on misses that run. Reads return zeros in unused bits.
 
-An ``ERR_LOG`` write of 0 clears the register, valid bit included. Any other value is
-refused with the error flag and changes nothing. Once valid, the log keeps its first
+An ``ERR_LOG`` write of 0 clears the register, valid bit included, and is accepted when
+the log is already empty. Any other value is refused with the error flag and changes
+nothing. The ways field counts every way whose stored word fails parity, whether its
+state is valid or not. Once valid, the log keeps its first
 request, and later parity errors only add to ``ERR_COUNT``. A write to ``ERR_COUNT`` is
 refused like any write to a read-only register.
 
