@@ -106,8 +106,10 @@ layout (8 threads, build of ``7cf5079``'s scripts) gave::
     PASS  power        4 of 4 items passed
     PASS  routing      6 of 6 items passed
     PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: 130566 markers lie in 17 rules that stock blocks break too, and are not judged
 
-The DRC check had not ended when this record was written. The equivalence of the ECO's
+DRC ran on 216 of the die's 1,080 windows, as the command draws them. The equivalence of the ECO's
 netlist with the patched RTL's synthesis, and with the patched RTL itself, passed in
 functional mode, as did setup and hold in both modes at every corner, and the frozen
 check with the release's pins, pin order, outline, placement and clock tree.
