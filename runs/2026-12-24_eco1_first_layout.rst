@@ -108,6 +108,16 @@ layout (8 threads, build of ``7cf5079``'s scripts) gave::
     PASS  ir           2 of 2 items passed
     PASS  drc          3 of 3 items passed
             note: 130566 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed
+    PASS  constrained  19 of 19 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 122.25 ps (at most 60), spare_59_sdfh_0/CLK; 28 of 14555 pins over
+    PASS  sdc          23 of 23 items passed
+    figures: ... cell_area_um2=11620 ... power_mw=82.365 period_ns=1.111 setup_slack_ns=0.0563 hold_slack_ns=0.007174 ...
+    SIGNOFF FAIL giglio_llc_eco1 (not signed off): 20 passed; failed: clocks, electrical; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+
+Against release 1.0, setup went from +61.6 to +56.3 ps, hold from +8.9 to +7.2 ps, power
+from 81.9 to 82.4 mW and standard-cell area from 11,410 to 11,620 um2.
 
 DRC ran on 216 of the die's 1,080 windows, as the command draws them. The equivalence of the ECO's
 netlist with the patched RTL's synthesis, and with the patched RTL itself, passed in
@@ -117,8 +127,9 @@ check with the release's pins, pin order, outline, placement and clock tree.
 What is left
 ------------
 
-The only failing check is slew at the clock pins of the spare flops in clusters 53, 54,
-55 and 59, by up to 18 ps at SS. Their nearest clock leaf was chosen by its nearest
+The failing checks are slew at the clock pins of the spare flops: electrical at the data
+limit (8 pins, in clusters 53, 54, 55 and 59, up to 18 ps over 120 ps at SS) and clocks
+at the clock limit (28 pins over 60 ps at TT, worst 122 ps). Their nearest clock leaf was chosen by its nearest
 sink, which can lie far from the leaf's buffer, so the branch to the spare flop is long.
 The stage now chooses the leaf whose buffer is nearest. That change was run once, to
 the ECO stage's own report, in a second build folder (run 7): no cell moved, setup

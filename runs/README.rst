@@ -28,7 +28,7 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 15:34  ECO 1 run 4             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
 12-24 15:43  ECO 1 run 5             sign-off     --      --       --     --        --   --       eco1_first_layout
 12-24 15:54  ECO 1 run 6             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
-12-24 15:58  ECO 1 run 6             sign-off     pass    0        pass   --        --   --       eco1_first_layout
+12-24 15:58  ECO 1 run 6             sign-off     +56.3   0        +7.2   --        0    11,620   eco1_first_layout
 12-24 16:17  ECO 1 run 7, leaf       ECO routed   +12.1   0        +8.7   --        0    --       eco1_first_layout
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
