@@ -818,8 +818,9 @@ third round proved 82 changed sinks (52 new flops, 29 bits of ``result_data`` an
 ``result_error``), with 273 cells added, 80 removed and 68 layout nets reused.
 
 New cells are placed on fill only, beside the placed cells on their nets, so no
-released cell moves. Each new flop is clocked from the nearest leaf of the ``clk`` tree
-and stitched into the chain of the nearest chain flop. Only the changed nets are routed
+released cell moves. Each new flop is clocked from the ungated leaf of the ``clk`` tree
+whose buffer is nearest (the SRAMs' clock nets are no leaves), and stitched into the
+chain of the nearest chain flop. Only the changed nets are routed
 again. Slew and hold are then repaired with buffers only, each moved onto fill, and fill
 is laid again in the gaps.
 
@@ -829,7 +830,8 @@ Spare cells
 The ECO also lays spare cells, so that a later change can be made in metal only. The
 clusters stand on a 40 um grid over every standard-cell region: the north and south
 bands, the six way channels, the monitor channel, the bus column and the strips along
-the edges. Each cluster holds 15 RVT cells:
+the edges. Each cluster holds 13 RVT gates and ties, and a pair of scan flops with a
+low tie of its own:
 
 ==================================  =====
 Cell                                Count
@@ -843,23 +845,37 @@ Cell                                Count
 ``AO22x1`` (the 2:1 mux, with an    1
 inverter for the select)
 ``TIEHIx1`` and ``TIELOx1``         2
-``SDFHx1``                          2
+``SDFHx1``, with a ``TIELOx1``      2 + 1
 ==================================  =====
 
 The kit has no 2:1 mux cell, so ``AO22`` with one of the inverters serves. Gate inputs
 and flop data inputs are tied low, outputs are open, and the gates are kept out of
-repair. The two flops of a cluster are clocked from the nearest leaf and stand back to
-back in the nearest chain, which keeps that chain's polarity. A later change then
-rewires only their data pins. The 82 clusters hold 1,230 cells, 1.7% of the released
-73,732. Every standard-cell site lies within 38.5 um (Manhattan) of a cluster centre.
+repair. The 82 clusters hold 1,312 cells, 1.8% of the released 73,732. Every
+standard-cell site lies within 38.6 um (Manhattan) of a cluster's gates.
+
+A spare flop's clock pin is a branch of a clock leaf. In the first ECO layouts the flops
+stood in their clusters, and branches of 40 to 100 um missed the clock slew limit (up to
+122 ps at the typical corner, against 60 ps), while the clusters between the SRAMs found
+no leaf nearer than 100 um. The pair of each cluster therefore stands beside the buffer
+of the nearest ungated leaf of ``clk`` or ``bus_clk``, on the side toward the cluster,
+with at most two pairs to a leaf, so no leaf buffer gains more than four flop loads. The
+SRAMs' clock nets and gated leaves take none. In the ECO layout, 54 pairs hang on
+``clk`` and 28 on ``bus_clk``, on 48 leaves, each flop within 12.5 um of its leaf's
+buffer. The two flops of a pair stand back to back in the nearest chain of their clock,
+which keeps that chain's polarity, and a later change rewires only their data pins.
+45 pairs stand within 40 um of their cluster; the others stand up to 285 um away, since
+the way channels, the west strip and the area below the monitor hold no registers, and
+the farthest standard-cell site from a spare flop is 219 um away (at the south-east
+corner).
 
 The error log's 273 new cells lie in the north band between x = 78 and 272 um, since the
 per-way flags sit beside the victim search and the count and log beside the
-configuration registers. Around their centre (178, 216) there are two clusters within
-40 um and five within 60 um, which hold 10 flops and 55 gates. The change needs 52 flops
-and about 220 gates, so it could not have been made from the spares, and a metal-only
-change of this size would need about five times their density in the north band. The
-spares are meant for fixes of a few gates, such as a wrong decode or a missing term.
+configuration registers. Within 60 um of their centre (178, 216) there are 51 spare
+gates and 8 spare flops, and within 100 um 143 gates and 30 flops. The change needs 52
+flops and about 220 gates, so it could not have been made from the spares within reach
+of its logic: a metal-only change of this size would need about five times their density
+in the north band. The spares are meant for fixes of a few gates and flops, such as a
+wrong decode, a missing term or one more pipeline bit.
 
 Targets
 -------

@@ -245,13 +245,15 @@ proc eco_clock_pin {inst} {
 }
 
 # Clock
-# Connects a new flop to the leaf of the clk tree with the nearest buffer, a net that drives
-# flop clock pins and arrives uninverted. The tree is followed through buffers only, so
-# no gated leaf is taken, unless a clock gate is given, whose own leaves are then used.
-proc eco_connect_clock {inst {gate ""}} {
+# Leaves of a clock's tree, clk unless another port is given: nets that drive standard-cell flop clock pins and arrive
+# uninverted. The tree is followed through buffers only, so no gated leaf is taken,
+# unless a clock gate is given, whose own leaves are then used. The SRAMs' clock nets
+# are no leaves: their buffers are set for the macros' own insertion, and flops hung on
+# them missed the clock slew limit.
+proc eco_clock_leaves {{gate ""} {port clk}} {
     set block [ord::get_db_block]
     if {$gate eq ""} {
-        set root [[$block findBTerm clk] getNet]
+        set root [[$block findBTerm $port] getNet]
     } else {
         set root [[$gate findITerm GCLK] getNet]
     }
@@ -264,16 +266,36 @@ proc eco_connect_clock {inst {gate ""}} {
         foreach iterm [$net getITerms] {
             set master [[$iterm getInst] getMaster]
             if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"
-                    && [$master isSequential] && ![string match ICG* [$master getName]]} {
+                    && ![$master isBlock] && [$master isSequential]
+                    && ![string match ICG* [$master getName]]
+                    && ![string match spare_* [[$iterm getInst] getName]]} {
                 lappend leaves $net
                 break
             }
         }
     }
-    if {[llength $leaves] == 0} {
-        utl::error ECO 3 "No clock leaf found for [$inst getName]."
+    return $leaves
+}
+
+# The cell that drives a net
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
     }
-    set net [eco_nearest_driver $inst $leaves]
+    return {}
+}
+
+# Connects a new flop to the leaf given, or else to the leaf with the nearest buffer.
+proc eco_connect_clock {inst {gate ""} {net ""}} {
+    if {$net eq ""} {
+        set leaves [eco_clock_leaves $gate]
+        if {[llength $leaves] == 0} {
+            utl::error ECO 3 "No clock leaf found for [$inst getName]."
+        }
+        set net [eco_nearest_driver $inst $leaves]
+    }
     [eco_clock_pin $inst] connect $net
     lappend ::eco_changed_nets [$net getName]
     return $net
