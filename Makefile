@@ -60,6 +60,9 @@ early: $(PLACED_DEF)
 # each corner, the resolved constraints of both modes at each corner, the pin order and the
 # trunk-layer report.
 HANDOFF := build/handoff
+# The layout that the views come from: the release's by default, ECO 1's from eco/eco.mk
+VIEW_FINAL ?= $(FINAL)
+VIEW_ODB ?= $(RESULTS)/6_final.odb
 FAST_LIBS := $(subst _SS_,_FF_,$(filter-out %fakeram7_2048x39.lib %fakeram7_256x256.lib,$(SLOW_LIBS))) \
 	$(foreach macro,$(SYN_MACROS),$(LIB_DIR)/$(macro).lib)
 HANDOFF_MODES := func shift
@@ -71,7 +74,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,giglio_llc.gds giglio_llc.def giglio_ll
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/giglio_llc.%: $(FINAL)/giglio_llc.%
+$(HANDOFF)/giglio_llc.%: $(VIEW_FINAL)/giglio_llc.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,7 +84,7 @@ $(HANDOFF)/giglio_llc.pins: flow/giglio_llc.pins
 
 # Parasitics, extracted from the final DEF as sign-off extracts them. The kit has one set
 # of extraction rules, so both corners get the same file.
-$(HANDOFF)/giglio_llc.slow.spef: $(FINAL)/giglio_llc.def flow/handoff_spef.tcl flow/layer_rc.tcl
+$(HANDOFF)/giglio_llc.slow.spef: $(VIEW_FINAL)/giglio_llc.def flow/handoff_spef.tcl flow/layer_rc.tcl
 	@mkdir -p $(@D)
 	SPEF_LIB=$(firstword $(SLOW_LIBS)) SPEF_LEFS="$(SYN_LEFS)" SPEF_DEF=$< SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		SPEF_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -97,13 +100,13 @@ $(HANDOFF)/giglio_llc.fast.spef: $(HANDOFF)/giglio_llc.slow.spef
 # handoff_sdc: mode, corner, libraries
 define handoff_sdc
 	@mkdir -p $(@D)
-	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(FINAL)/giglio_llc.def \
+	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(VIEW_FINAL)/giglio_llc.def \
 		HANDOFF_SPEF=$(HANDOFF)/giglio_llc.$(2).spef HANDOFF_SDC=constraints/giglio_llc_$(1).sdc \
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@ \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$(1)_$(2).log 2>&1 \
 		|| { grep -E '^FAIL' $(HANDOFF)/sdc_$(1)_$(2).log || tail -n 20 $(HANDOFF)/sdc_$(1)_$(2).log; exit 1; }
 endef
-HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(FINAL)/giglio_llc.def
+HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(VIEW_FINAL)/giglio_llc.def
 
 $(HANDOFF)/giglio_llc_%_fast.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.fast.spef
 	$(call handoff_sdc,$*,fast,$(FAST_LIBS))
@@ -111,21 +114,21 @@ $(HANDOFF)/giglio_llc_%_fast.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INP
 $(HANDOFF)/giglio_llc_%.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.slow.spef
 	$(call handoff_sdc,$*,slow,$(SLOW_LIBS))
 
-$(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef &: $(FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.slow.spef flow/timing_model.tcl
+$(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef &: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.slow.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/giglio_llc.slow.spef \
+	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.slow.spef \
 		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_slow.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_slow.log; exit 1; }
 
-$(HANDOFF)/giglio_llc_fast.lib: $(FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.fast.spef flow/timing_model.tcl
+$(HANDOFF)/giglio_llc_fast.lib: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.fast.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/giglio_llc.fast.spef \
+	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.fast.spef \
 		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_fast.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_fast.log; exit 1; }
 
-$(HANDOFF)/trunk_layers.rpt: $(FINAL)/giglio_llc.def
+$(HANDOFF)/trunk_layers.rpt: $(VIEW_FINAL)/giglio_llc.def
 	$(MAKE) --no-print-directory $(OWN_DIR)/trunk_layers.status
 	@test "$$(cat $(OWN_DIR)/trunk_layers.status)" = 0 || echo "note: the trunk share misses its target, see the report"
 	@mkdir -p $(@D)
@@ -169,7 +172,7 @@ model_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_MODEL=$(3) \
 	VIEW_NETLIST=$(HANDOFF)/giglio_llc.v VIEW_SDC=$(2) VIEW_FLAT_RESULTS=$(4) VIEW_RESULTS=$(5)
 
 # lef_settings: abstract, report
-lef_settings = VIEW_LEFS="$(SYN_LEFS)" VIEW_DEF=$(FINAL)/giglio_llc.def VIEW_ABSTRACT_LEF=$(1) \
+lef_settings = VIEW_LEFS="$(SYN_LEFS)" VIEW_DEF=$(VIEW_FINAL)/giglio_llc.def VIEW_ABSTRACT_LEF=$(1) \
 	VIEW_PINS=flow/giglio_llc.pins VIEW_RESULTS=$(2)
 
 define agreement_rules
@@ -183,7 +186,7 @@ $(AGREEMENT)/model_$(1)_$(2).status: $(AGREEMENT)/flat_$(1)_$(2).status $(HANDOF
 endef
 $(foreach corner,$(AGREEMENT_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call agreement_rules,$(corner),$(mode)))))
 
-$(AGREEMENT)/lef.status: $(HANDOFF)/giglio_llc.lef $(FINAL)/giglio_llc.def flow/giglio_llc.pins flow/view_agreement.tcl \
+$(AGREEMENT)/lef.status: $(HANDOFF)/giglio_llc.lef $(VIEW_FINAL)/giglio_llc.def flow/giglio_llc.pins flow/view_agreement.tcl \
 		agreement-always
 	$(call agreement_run,$(AGREEMENT),lef,lef,$(call lef_settings,$(HANDOFF)/giglio_llc.lef,$(AGREEMENT)/lef.rpt))
 
@@ -243,7 +246,8 @@ $(SELFTEST)/open_top_layers.status: $(SELFTEST)/open_top_layers.lef agreement-al
 # The utilization check reads the floorplan's DEF.
 $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
-# Whole sign-off: the command, then the project's own scripts
+# Whole sign-off: release 1.0 by the command, then the project's own scripts and the views'
+# agreement; then ECO 1 the same way (eco/eco.mk)
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: handoff flow-reports
@@ -251,6 +255,9 @@ signoff: handoff flow-reports
 	$(MAKE) own-checks
 	$(MAKE) check-own-selftest
 	$(MAKE) mutant-proofs
+	$(MAKE) handoff-agreement
+	$(MAKE) handoff-agreement-selftest
+	$(MAKE) eco-signoff
 
 # Continuous integration, as .ci/run calls it
 CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-place ci-equivalence ci-early ci-floorplan ci-selftest

@@ -15,7 +15,8 @@ ECO_FINAL = $(ECO_FLOW)/final
 ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.json
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(sort $(wildcard rtl/*.v)))
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout eco-signoff eco-own-checks eco-handoff
+.PHONY: eco-sources eco-synth eco-patch eco-patch-selftest eco-layout eco-signoff eco-own-checks eco-handoff \
+	eco-handoff-agreement
 
 # Patched copy of the RTL, testbench and model, with its design description
 eco-sources: $(ECO_DIR)/design.json
@@ -89,12 +90,43 @@ $(ECO_FINAL)/giglio_llc.gds: $(ECO_RESULTS)/6_final.gds $(VIEWS_INPUTS)
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/final_views.tcl > $(ECO_LOGS)/final_views.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/final_views.log; exit 1; }
 
-# Sign-off of ECO 1 and the project's own checks on its views
-ECO_OWN = OWN_DIR=$(ECO_DIR)/own_checks OWN_DEF=$(ECO_FINAL)/giglio_llc.def OWN_NETLIST=$(ECO_FINAL)/giglio_llc.v
+# Bad input for the patch's proof: the proved patch without the reconnection of one
+# changed sink must fail its proof with a counterexample.
+ECO_PATCH_SELFTEST := $(ECO_DIR)/patch_selftest
+eco-patch-selftest: $(ECO_DIR)/syn/giglio_llc.v $(FINAL)/giglio_llc.v flow/eco_patch.py
+	@mkdir -p $(ECO_PATCH_SELFTEST)
+	@python3 -B flow/eco_patch.py --new $(ECO_DIR)/syn/giglio_llc.v --layout $(FINAL)/giglio_llc.v \
+		--top giglio_llc --lef $(ECO_LEFS) --lib $(filter-out %fakeram7_2048x39.lib %fakeram7_256x256.lib,$(SYN_LIBS)) \
+		--tcl $(ECO_PATCH_SELFTEST)/patch.tcl --report $(ECO_PATCH_SELFTEST)/patch.rpt --work $(ECO_PATCH_SELFTEST) \
+		--break-sink > $(ECO_PATCH_SELFTEST)/patch.log 2>&1; echo $$? > $(ECO_PATCH_SELFTEST)/status
+	@if [ "$$(cat $(ECO_PATCH_SELFTEST)/status)" = 0 ]; then \
+		echo "bad   eco_patch_break_sink: passed on its bad input"; exit 1; \
+	elif grep -q -E '^FAIL eco_patch: the patch without .* differs' $(ECO_PATCH_SELFTEST)/patch.log; then \
+		echo "ok    eco_patch_break_sink: $$(grep -m1 '^FAIL' $(ECO_PATCH_SELFTEST)/patch.log)"; \
+	else \
+		echo "bad   eco_patch_break_sink: failed otherwise"; tail -n 3 $(ECO_PATCH_SELFTEST)/patch.log; exit 1; \
+	fi
 
+# Hand-off views of ECO 1, made by the release's rules from the ECO's layout, and their
+# agreement with the ECO's sign-off
+ECO_OWN = OWN_DIR=$(ECO_DIR)/own_checks OWN_DEF=$(ECO_FINAL)/giglio_llc.def OWN_NETLIST=$(ECO_FINAL)/giglio_llc.v \
+	OWN_SIM_MODELS="$(wildcard $(ECO_DIR)/tb/models/*.v)"
+ECO_VIEWS = HANDOFF=$(ECO_DIR)/handoff VIEW_FINAL=$(ECO_FINAL) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+	SIGNOFF_REPORT=build/signoff/giglio_llc_eco1/report.json $(ECO_OWN)
+
+eco-handoff: $(ECO_FINAL)/giglio_llc.gds
+	$(MAKE) --no-print-directory $(ECO_VIEWS) handoff
+
+eco-handoff-agreement: eco-handoff
+	$(MAKE) --no-print-directory $(ECO_VIEWS) handoff-agreement
+	$(MAKE) --no-print-directory $(ECO_VIEWS) handoff-agreement-selftest
+
+# Sign-off of ECO 1, then the project's own checks on its views
 eco-own-checks: $(ECO_FINAL)/giglio_llc.gds
 	$(MAKE) --no-print-directory $(ECO_OWN) own-checks
 
-eco-signoff: $(ECO_FINAL)/giglio_llc.gds
+eco-signoff: eco-handoff
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco-patch-selftest
+	$(MAKE) --no-print-directory eco-handoff-agreement
