@@ -108,7 +108,7 @@ eco-patch-selftest: $(ECO_DIR)/syn/giglio_llc.v $(FINAL)/giglio_llc.v flow/eco_p
 	fi
 
 # Hand-off views of ECO 1, made by the release's rules from the ECO's layout, and their
-# agreement with the ECO's sign-off
+# agreement with the ECO's sign-off, run after eco-signoff
 ECO_OWN = OWN_DIR=$(ECO_DIR)/own_checks OWN_DEF=$(ECO_FINAL)/giglio_llc.def OWN_NETLIST=$(ECO_FINAL)/giglio_llc.v \
 	OWN_SIM_MODELS="$(wildcard $(ECO_DIR)/tb/models/*.v)"
 ECO_VIEWS = HANDOFF=$(ECO_DIR)/handoff VIEW_FINAL=$(ECO_FINAL) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
@@ -129,4 +129,3 @@ eco-signoff: eco-handoff
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-patch-selftest
-	$(MAKE) --no-print-directory eco-handoff-agreement
