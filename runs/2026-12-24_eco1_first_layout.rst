@@ -143,3 +143,56 @@ the patched bench passed lock, design and bench), the project's own checks, the 
 views and their agreement runs, and a fresh-clone ``make signoff`` of both
 configurations. CI on a fresh clone with a bare environment and an empty HOME passed 9
 of 9 steps, the ECO's bench among them, in 10 min 43 s.
+
+Spare flops beside leaf buffers (runs 8 to 10)
+----------------------------------------------
+
+Run 7's layout showed why the spare flops missed the slew limit: 15 spare flops hung on
+one SRAM clock net (``sram_clock16012``, a BUFx12f whose net reached 169 um), since the
+stage took any net that drives a sequential clock pin as a leaf, the SRAM macros
+included; and clusters in the way channels, the west strip and the area below the monitor
+stand up to 164 um from the nearest register leaf of any clock, so a flop placed there
+gets a long branch whatever leaf it takes. The stage now takes only nets that drive
+standard-cell flops as leaves, and places each cluster's flop pair, with a low tie of its
+own, within 8 um of the point on the buffer's side toward the cluster, at most two pairs
+a leaf (commit d74c470):
+
+===  =========================================================  ======  =====  ========================================
+Run  Change to the stage                                        Setup   Hold   Flop pairs
+===  =========================================================  ======  =====  ========================================
+8    pairs by their leaf buffer, clk leaves only, one a leaf    +17.2   +7.0   163 of 164 flops placed, 7 of 82 pairs
+                                                                               within 40 um of their cluster
+9    two pairs a leaf, nearest clusters first, wider retries    +10.7   +7.0   164 placed, 33 within 40 um, farthest
+                                                                               site from a pair 219 um
+10   ungated leaves of bus_clk as well                          +25.0   +6.8   54 on clk, 28 on bus_clk, 48 leaves, 45
+                                                                               within 40 um, each flop within 12.5 um
+                                                                               of its leaf's buffer
+===  =========================================================  ======  =====  ========================================
+
+Slacks are the stage's own report in ps; no pin was over a slew limit there in runs 8 to
+10, against 58 spare clock pins in run 7. Run 10 added 1,760 cells (273 patch, 1,312
+spare, 175 repair) and removed 80, with none moved or resized, 1,178 nets rerouted and no
+router marker.
+
+Run 10 was then judged in the build folder that it was made in. ``make eco-handoff``,
+called there at 4 threads, made the stage again at 17:17, since the stage's content stamp
+holds the thread count; its report gave the same figures (setup +25.0 ps, hold +6.8 ps,
+1,760 cells added, 1,178 nets rerouted). That rebuild replaced the layout while the
+4-check sign-off run below was going, so that run counts only as a pointer; the own
+checks and the function groups judged the 4-thread layout. The fresh-clone ``make
+signoff`` of release 1.1 is the run of record.
+
+
+- ``signoff run signoff/giglio_llc_eco1.toml --only clocks,electrical,slack,frozen``:
+  PASS in all four (clocks 16 of 16, electrical 13 of 13, slack 36 of 36, frozen 6 of 6),
+  setup +55.1 ps (``u_umon.u_config.fixed_value[4]`` to ``write_refused``, func SS) and
+  hold +7.3 ps (``spare_70_sdfh_1/QN`` to a chain flop's SI, FF). The clocks check took
+  34 minutes.
+- ``--only coverage,mutants,gatesim``: PASS in all three; 99.8% of lines and 99.7% of
+  branches covered, 30 of 30 mutants and 18 of 20 control mutants caught, the survivors
+  104 and 107 as in release 1.0. One of the 30 drawn mutants lies in the error log.
+- ``make eco-own-checks``: all 16 passed. Clock slew 47.2 ps SS and 33.9 ps FF, skew
+  31.7 ps SS and 17.6 ps FF, insertion 324.7 ps SS and 193.4 ps FF, 16 chains of 602 to
+  962 flops (14,555 in all), shift through every chain, no unknown control output.
+- ``make eco-patch-selftest``: the patch without the reconnection of
+  ``u_config.result_data[0]`` fails its proof with a counterexample, as it should.

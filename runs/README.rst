@@ -30,6 +30,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 15:54  ECO 1 run 6             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
 12-24 15:58  ECO 1 run 6             sign-off     +56.3   0        +7.2   --        0    11,620   eco1_first_layout
 12-24 16:17  ECO 1 run 7, leaf       ECO routed   +12.1   0        +8.7   --        0    --       eco1_first_layout
+12-24 17:01  ECO 1 run 10, d74c470   ECO routed   +25.0   0        +6.8   --        0    --       eco1_first_layout
+12-24 17:05  ECO 1 run 10, 4 checks  sign-off     +55.1   0        +7.3   --        --   --       eco1_first_layout
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
