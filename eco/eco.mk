@@ -16,7 +16,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.js
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(sort $(wildcard rtl/*.v)))
 
 .PHONY: eco-sources eco-synth eco-patch eco-patch-selftest eco-layout eco-signoff eco-own-checks eco-handoff \
-	eco-handoff-agreement
+	eco-handoff-agreement eco-handoff-agreement-selftest
 
 # Patched copy of the RTL, testbench and model, with its design description
 eco-sources: $(ECO_DIR)/design.json
@@ -119,6 +119,8 @@ eco-handoff: $(ECO_FINAL)/giglio_llc.gds
 
 eco-handoff-agreement: eco-handoff
 	$(MAKE) --no-print-directory $(ECO_VIEWS) handoff-agreement
+
+eco-handoff-agreement-selftest: eco-handoff
 	$(MAKE) --no-print-directory $(ECO_VIEWS) handoff-agreement-selftest
 
 # Sign-off of ECO 1, then the project's own checks on its views
