@@ -16,7 +16,7 @@ ECO_SOURCES = $(sort $(wildcard rtl/*.v tb/*.sv tb/*.f tb/models/*.v)) design.js
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(sort $(wildcard rtl/*.v)))
 
 .PHONY: eco-sources eco-synth eco-patch eco-patch-selftest eco-layout eco-signoff eco-own-checks eco-handoff \
-	eco-handoff-agreement eco-handoff-agreement-selftest
+	eco-handoff-agreement eco-handoff-agreement-selftest eco-picture
 
 # Patched copy of the RTL, testbench and model, with its design description
 eco-sources: $(ECO_DIR)/design.json
@@ -131,3 +131,10 @@ eco-signoff: eco-handoff
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-patch-selftest
+
+# Picture of the ECO's cells over the block, for the README
+eco-picture: $(ECO_DIR)/pictures/eco.png
+
+$(ECO_DIR)/pictures/eco.png: $(ECO_FINAL)/giglio_llc.gds flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/giglio_llc.def PICTURE_DIR=$(@D) \
+		$(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit flow/eco_picture.tcl
