@@ -207,10 +207,11 @@ proc spare_flop_pair {prefix x y} {
 # Pitch
 # Each region is cut into equal pieces no larger than the pitch each way, with a
 # cluster at the centre of each, so every site lies within about one pitch (Manhattan)
-# of a cluster. At 40 um the block takes 82 clusters of 15 cells, 1,230 cells or 1.7% of
-# the 73,732 released ones, and the farthest site is 38.5 um from a cluster. A 35 um
-# pitch would take 100 clusters (2.0%), and 50 um would save 18 clusters but leave
-# sites 43 um away. The channels and strips of the macro row need one cluster per pitch
+# of a cluster. At 40 um the block takes 82 clusters of 16 cells (13 in the cluster, and
+# the flop pair with its tie by a clock leaf), 1,312 cells or 1.8% of the 73,732
+# released ones, and the farthest site is 38.6 um from a cluster's gates. With the first
+# mix of 15 cells, a 35 um pitch would have taken 100 clusters (2.0%), and 50 um would
+# have saved 18 clusters but left sites 43 um away. The channels and strips of the macro row need one cluster per pitch
 # of height however narrow they are, so the count is well above the 35 that the
 # 55,000 um2 of rows alone would give. A cell goes no farther than a quarter pitch from
 # its cluster's centre.
