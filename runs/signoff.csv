@@ -14,3 +14,18 @@ giglio_llc,setup_slack_ns,0.061608
 giglio_llc,synth_cells,47791
 giglio_llc,timed_endpoints,76807
 giglio_llc,wire_length_um,1.01364e+06
+giglio_llc_eco1,bench_bank_latency_clk,8
+giglio_llc_eco1,bench_lookups_per_clk,0.75
+giglio_llc_eco1,cell_area_um2,11609.4
+giglio_llc_eco1,core_area_um2,99034.6
+giglio_llc_eco1,die_area_um2,101829
+giglio_llc_eco1,excepted_endpoints,4
+giglio_llc_eco1,exceptions,5
+giglio_llc_eco1,hold_slack_ns,0.007288
+giglio_llc_eco1,max_delays_ns,8
+giglio_llc_eco1,period_ns,1.111
+giglio_llc_eco1,power_mw,82.2525
+giglio_llc_eco1,setup_slack_ns,0.05505
+giglio_llc_eco1,synth_cells,47626
+giglio_llc_eco1,timed_endpoints,77559
+giglio_llc_eco1,wire_length_um,1.02423e+06
