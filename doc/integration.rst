@@ -183,6 +183,46 @@ which is their Liberty power (2.6 mW for each tag macro and for the monitor macr
 the specification's allowance of 1.5 mW for each tag macro and 3 mW for the monitor.
 Leakage at the typical corner is 1.7 mW, almost all of it in the macros' views.
 
+Release 1.1 (ECO 1)
+-------------------
+
+Release 1.1 adds the tag parity error log and spare-cell clusters, made as an ECO on the
+release 1.0 layout ("Giglio-LLC specification", ECO 1). Its views come from the ECO's
+layout and keep the release's names; ``make eco-handoff`` writes them to
+``build/eco1/handoff/``. Every figure below comes from the release 1.1 run of record
+(run record "Release 1.1 sign-off from a fresh clone"). For the chip:
+
+- Outline, pins, pin order, layers and supplies are unchanged. The sign-off command's
+  frozen check held pins, pin order, outline, placement and the clock tree against the
+  release 1.0 layout; no released cell moved or changed size, and only the cells that the
+  ECO lists were removed. The LEF abstract and ``giglio_llc.pins`` are the same as in
+  release 1.0.
+- Registers: ``ERR_COUNT`` (0x06) and ``ERR_LOG`` (0x07) ("Giglio-LLC interface",
+  Configuration registers). In release 1.0 both addresses were unknown: a read answered
+  with the error flag and data 0. Firmware written for 1.0 that probes them now reads the
+  count and the log without the error flag. No other request or port behaves otherwise.
+- Clocks: the ECO hung 216 new flops on existing leaves (52 of the log, 164 spare), so
+  the tree's levels and buffers are those of release 1.0. ``clk`` reaches its registers
+  at 293.0 to 324.7 ps at SS (release 1.0: 292.6 to 324.8) and 175.7 to 192.1 ps at FF
+  (175.5 to 192.1); the SRAM clock pins at 296.4 to 315.9 ps at SS and 180.3 to 193.4 ps
+  at FF (193.3). ``bus_clk`` reaches its registers at 178.1 to 181.9 ps at SS and 109.1
+  to 112.7 ps at FF (release 1.0: 178.0 to 181.1 and 109.0 to 112.3). Skew over all
+  ``clk`` sinks is 31.7 ps at SS and 17.6 ps at FF (32.2 and 17.9). The earliest ``clk``
+  register is now a spare flop beside its leaf buffer. The mean arrivals that the
+  hand-off SDC adds to the port delays moved by 0.9 ps for ``clk`` (earlier) and 0.5 ps
+  for ``bus_clk`` (later) at SS. The chip's tree needs no change.
+- Scan: still 16 chains on the same ports, now 14,555 flops. The ``clk`` chains hold 942
+  to 962 flops and the ``bus_clk`` chains 602 and 606, so loading the longest chain at
+  100 MHz takes 9.6 us (9.4 us in release 1.0). Test patterns made for release 1.0 do not
+  fit release 1.1.
+- Timing: the port budgets are unchanged. Sign-off setup slack is +55.1 ps at SS
+  (release 1.0: +61.6 ps) and hold +7.3 ps at FF (+8.9 ps), the latter on a scan hop from
+  a spare flop into a chain flop.
+- Power: on the same workload run the block draws 82.3 mW at the typical corner (81.9 mW
+  in release 1.0): flops 8.1 mW (7.8), clock tree 3.9 mW, logic 15.7 mW and the macros
+  54.5 mW as before. Leakage stays at 1.7 mW, and the block's static drop at 5.9 mV
+  (0.84%).
+
 What was not checked
 --------------------
 

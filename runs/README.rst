@@ -22,7 +22,7 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 02:38  d4c9407 / d4c9407       sign-off     +61.6   0        +8.9   0         0    11,410   signoff_full2
 12-24 03:49  08f9aa1, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   signoff_record
 12-24 03:58  08f9aa1 / price trial   clock tree   +71.7   0        --     --        --   --       cell_breakdown
-12-24 06:10  08f9aa1 RTL, new bench   mutants      --      --       --     --        --   --       mutant_survivors
+12-24 06:10  08f9aa1 RTL, new bench  mutants      --      --       --     --        --   --       mutant_survivors
 12-24 06:30  e74c83e, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_0
 12-24 07:47  e74c83e hand-off views  agreement    +61.6   0        +8.9   --        --   --       view_agreement
 12-24 15:34  ECO 1 run 4             ECO routed   +13.4   0        +8.5   --        0    --       eco1_first_layout
@@ -32,6 +32,10 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 16:17  ECO 1 run 7, leaf       ECO routed   +12.1   0        +8.7   --        0    --       eco1_first_layout
 12-24 17:01  ECO 1 run 10, d74c470   ECO routed   +25.0   0        +6.8   --        0    --       eco1_first_layout
 12-24 17:05  ECO 1 run 10, 4 checks  sign-off     +55.1   0        +7.3   --        --   --       eco1_first_layout
+12-24 17:41  5eda22f, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_1
+12-24 19:05  5eda22f ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-24 19:52  5eda22f ECO 1, record    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-24 20:37  c3462e1 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
