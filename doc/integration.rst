@@ -21,7 +21,7 @@ The block routes signals on M2 to M7 and uses M8 and M9 for its supply grid.
 =====  ======  ======================================================  =====================
 Edge   Layer   Ports                                                   Neighbour
 =====  ======  ======================================================  =====================
-N      M5      ``clk``, ``bus_clk``, ``rst_n``, the request and         mesh stop, clock and
+N      M5      ``clk``, ``bus_clk``, ``rst_n``, the request and        mesh stop, clock and
                response links, ``scan_en``, ``scan_in``, ``scan_out``  reset, test
 S      M5      ``bank_valid``, ``bank_ready``, ``bank_op``,            data banks
                ``bank_set``, ``bank_way``, ``bank_txn``
