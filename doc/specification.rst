@@ -795,8 +795,8 @@ registers (``result_data`` and ``result_error``) get new next-state logic.
 
 The parity run of the testbench tests the registers from the interface: the first error
 logged and later ones only counted, refused writes, a clear and the next error, a read
-and a clear back to back with error lookups, reset, and the count's saturation at
-65,535, held, at the end of the run. A set cannot hold two bad ways through the ports,
+and a clear right behind error lookups, an error lookup right behind a clear, reset, and
+the count's saturation at 65,535, held, at the end of the run. A set cannot hold two bad ways through the ports,
 so the bench's SRAM model takes a backdoor request that corrupts the parity bit of
 chosen ways of one set, for masks of two and twelve ways and for a bad invalid way. The
 extra 65,538 error lookups take the parity run from 0.09 s to 1.6 s and all twelve runs

@@ -107,7 +107,7 @@ diff -ru a/tb/giglio_llc_tb.sv b/tb/giglio_llc_tb.sv
  
      // an injection cleared before any fill changes nothing
      config_write(REG_ERR_INJECT, 32'h1);
-@@ -1993,6 +2066,95 @@
+@@ -1993,6 +2066,106 @@
      lookup(OP_RD, 3, 'h4c7, random_tag());
      wait_idle();
  
@@ -174,6 +174,17 @@ diff -ru a/tb/giglio_llc_tb.sv b/tb/giglio_llc_tb.sv
 +    expect_error_count(33);
 +    end_case();
 +
++    begin_case("error_log_error_behind_clear");
++    at(0);
++    clear_error_log();
++    step(1, OP_RD, error_set, tags[3]);
++    expect_bits(53, 1, 1);
++    at(2);
++    expect_error_log(error_log_word(error_set, 12'h800));
++    at(3);
++    expect_error_count(34);
++    end_case();
++
 +    // Several bad ways in one set, which ERR_INJECT cannot make, by a backdoor of the SRAM
 +    // models: two ways of a full set, all twelve, and a valid and an invalid way
 +    two_set = case_set();
@@ -198,12 +209,12 @@ diff -ru a/tb/giglio_llc_tb.sv b/tb/giglio_llc_tb.sv
 +    lookup(OP_WR, 5, mixed_set, random_tag());
 +    expect_bits(53, 1, 1);
 +    expect_error_log(error_log_word(mixed_set, 12'h090));
-+    expect_error_count(36);
++    expect_error_count(37);
 +
      // random traffic over error and clean sets
      make_pools(6, 16);
      pool_sets[0] = error_set;
-@@ -2001,6 +2163,49 @@
+@@ -2001,6 +2174,49 @@
      if (model.count_errors == errors_before) begin
        fail("no error response was seen");
      end
