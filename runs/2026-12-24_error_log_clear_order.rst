@@ -22,7 +22,7 @@ Runs
 
 All runs are the parity run alone (``+test=parity``) in the simulator that
 ``tools/README.rst`` names, on a copy of the RTL and bench with the three patches of
-``eco/`` applied, on 2026-12-24 between 22:30 and 22:40 UTC.
+``eco/`` applied, on 2026-12-24 between 22:25 and 22:40 UTC.
 
 ======================================================  ==========
 Copy                                                    Result

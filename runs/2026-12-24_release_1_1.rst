@@ -142,8 +142,64 @@ failed as it should::
 
 So both configurations passed every check on builds made in one fresh clone from
 committed files, but not in one unattended ``make signoff``: the first one stopped at the
-ECO's record check, and the last step ran on the updated clone. That single run is still
-to be made.
+ECO's record check, and the last step ran on the updated clone. The single run follows in
+the next section.
+
+One unattended make signoff of 29cf7f4
+--------------------------------------
+
+Run: a fresh clone of commit ``29cf7f4`` (release 1.1 with the new bench case of run
+record "Error log: a lookup right behind a clear", and a table fix in the integration
+notes), ``build/`` linked to an empty folder, and one ``make signoff THREADS=8``,
+unattended, from 2026-12-24 22:23:00 to 2026-12-25 01:05:59 UTC (2 h 42 min 58 s, 14.3 GB
+peak memory). Exit status 0.
+
+``make`` rebuilt synthesis, the release 1.0 layout to GDS and its views, signed off
+``signoff/giglio_llc.toml``, ran the own checks, their bad inputs and the mutant proofs,
+then built ECO 1 (patched copy, synthesis, patch, ECO stage, GDS, views), signed off
+``signoff/giglio_llc_eco1.toml`` (23:55 to 00:42) and ran the ECO's own checks and the
+patch proof's bad input. Release 1.0::
+
+    figures: bench_bank_latency_clk=8 bench_lookups_per_clk=0.75 synth_cells=47791
+             die_area_um2=1.0183e+05 core_area_um2=99035 cell_area_um2=11410
+             wire_length_um=1.0136e+06 power_mw=81.948 period_ns=1.111
+             setup_slack_ns=0.061608 hold_slack_ns=0.008863 timed_endpoints=76807
+             exceptions=5 excepted_endpoints=4 max_delays_ns=8
+    SIGNOFF PASS giglio_llc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+All 16 own checks passed, all 13 bad inputs failed as they should, and the mutant proofs
+came out as expected (104, 107 and all_heads proved, never_cleared fails in frame 15).
+ECO 1::
+
+    PASS eco_patch: 82 changed sinks, 52 new registers, 273 cells added, 80 removed, proved in round 3
+    PASS  frozen       6 of 6 items passed, 332 s
+            note: placement: frozen.except allows 80 changes
+            note: clock_tree: frozen.except allows 216 changes
+    PASS  bench        16 of 16 items passed, 837 s
+    PASS  mutants      2 of 2 items passed, 2425 s
+    PASS  clocks       16 of 16 items passed, 2776 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_bank_latency_clk=8 bench_lookups_per_clk=0.75 synth_cells=47626
+             die_area_um2=1.0183e+05 core_area_um2=99035 cell_area_um2=11609
+             wire_length_um=1.0242e+06 power_mw=82.252 period_ns=1.111
+             setup_slack_ns=0.05505 hold_slack_ns=0.007288 timed_endpoints=77559
+             exceptions=5 excepted_endpoints=4 max_delays_ns=8
+    SIGNOFF PASS giglio_llc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS clock_skew: clk at corner slow, skew 31.7 ps, insertion 324.7 ps
+    PASS clock_skew: clk at corner fast, skew 17.6 ps, insertion 193.4 ps
+    PASS scan_chains: 16 chains, 14555 flops, 602 to 962 long
+    ok    eco_patch_break_sink: FAIL eco_patch: the patch without u_config.result_data[0]$_DFFE_PP_ D differs from the new netlist (counterexample)
+
+All 16 own checks on the ECO's layout passed. Both final DEFs are identical, byte for
+byte, to those of the 17:41 run, and so is the ECO stage's change report (1,760 cells
+added, 80 removed, none resized or moved, 1,178 nets rerouted, no router marker). The
+hand-off views of both configurations are identical to that run's too, apart from the
+date in the SPEF headers and the date fields of the GDS library and structure records
+(compared record by record), so the agreement runs above stand for them. The mutant
+draw on the patched copy again put one of its 30 mutants into the error log, and the
+bench's simulator time for all twelve runs of the patched copy was 9.6 s in this run
+(8.1 s in the table above, a load-dependent time); every other figure in that table
+repeats here.
 
 Agreement of the hand-off views
 -------------------------------

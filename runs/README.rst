@@ -36,7 +36,9 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 19:05  5eda22f ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-24 19:52  5eda22f ECO 1, record    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-24 20:37  c3462e1 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
-12-24 22:40  ECO 1 bench, new case   parity run   --      --       --     --        --   --       error_log_clear_order
+12-24 22:23  29cf7f4, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_1
+12-24 22:35  ECO 1 bench, new case   parity run   --      --       --     --        --   --       error_log_clear_order
+12-24 23:55  29cf7f4 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
