@@ -228,3 +228,8 @@ CI
 A fresh clone of ``ec34477`` (the content of ``5eda22f`` with the two later make targets
 and the ECO picture's script) ran ``.ci/run`` with a bare environment and an empty HOME
 while the sign-off run was going: 9 passed, 0 failed, in 519 s (8 min 39 s).
+
+A fresh clone of ``55cffe4`` (this record's commit before this paragraph) ran ``.ci/run``
+the same way on 2026-12-25 at 01:13 UTC, with the machine otherwise idle: 9 passed, 0
+failed, in 717 s (11 min 57 s), the ECO configuration's lock, design and bench checks
+among them.
