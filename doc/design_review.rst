@@ -7,11 +7,14 @@ operation, then limits, errors and mode changes, then the budgets). They worked 
 cases through the plan step by step, recomputed its budgets, and reported only faults
 that they could show with a failing case. Rows 1 to 13 are that review's findings, and
 the plan was fixed for each. Rows 14 to 18 are cases found later by a
-second reading of the plan and the requirements, in which nothing was run.
+second reading of the plan and the requirements, in which nothing was run. Rows 19 to 23
+concern release 1.2 (ECO 2), which adds the partition to ``ERR_LOG`` in metal only on the
+release 1.1 layout.
 
 Every fix below is part of the Giglio-LLC specification. A test named in the last column
 is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record in ``runs/``
-that checks a layout finding.
+that checks a layout finding. A check named with ``giglio_llc_eco2`` is a check of the
+sign-off command under that configuration.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +188,60 @@ that checks a layout finding.
      - The fixed settings are latched at each epoch end, and a ``FIXED`` write reaches
        the active quotas only through a later install.
      - ``quota``
+   * - 19
+     - The ECO 1 stage reroutes every net it touches on M2 to M7, and the router also
+       shifts neighbouring wires and the clock trunks. A plain incremental route of
+       ECO 2 then changes M6 and M7 and the frozen layers check fails. Lowering the top
+       routing layer on the routed database does not help, because the router stops
+       at the old guides.
+     - serious
+     - The changed nets are routed in a separate session from the release 1.1 DEF,
+       with every other net's wiring held as fixed special wiring and the changed nets
+       kept to M2 to M5, and their wiring is merged into the patched layout. New
+       branches join a net at a pin or at its wiring on M5 or below.
+     - frozen check of ``giglio_llc_eco2``, its layers holding M6 to M9 and their vias
+   * - 20
+     - 28 of the 82 spare flop pairs hang on ``bus_clk`` leaves, some near the top of
+       the bus column within reach of the error log. A field flop on ``bus_clk`` makes
+       unsynchronized crossings from ``v1_part`` and into the read path, and moving its
+       clock pin to a ``clk`` leaf changes the frozen clock tree.
+     - serious
+     - Only spare flops on ungated ``clk`` leaves are used. A spare flop stands beside
+       its leaf buffer, not in its cluster, so the inventory counts each flop where it
+       stands.
+     - crossings, clocks and frozen checks of ``giglio_llc_eco2``
+   * - 21
+     - At the slow corner an x1 spare gate or a spare flop reaches the 120 ps data slew
+       limit after about 40 um of wire. The three read mux bits come from three
+       clusters 40 um apart and the flops stand elsewhere, so hops of 40 to 60 um fail
+       slew, and only the clusters' buffers and inverters can mend slew and hold.
+       ``SDFHx1`` has only a QN output, and the first estimate left out the inverters
+       this needs.
+     - serious
+     - Before any layout a script maps the patch onto named spare cells, with each hop
+       within its driver's reach (about 40 um for an x1 gate or a spare flop, 85 um for
+       a ``BUFx2``). The edited netlist is then timed with the grade's derates, setup
+       and hold at both corners, before routing.
+     - the mapping's timing run, then the slack and electrical checks of
+       ``giglio_llc_eco2``
+   * - 22
+     - The ECO 1 patch tool copies each changed register's cone and removes released
+       cells that fed only the old logic, and the ECO 1 stage adds spare cells, repair
+       buffers and filler. Run for ECO 2, they fail the frozen ``base_layers`` and
+       ``placement`` checks, and editing them would change the release 1.1 layout that
+       ECO 2 starts from.
+     - serious
+     - ECO 2 has its own patch and stage scripts. They keep the released read logic of
+       each changed bit and add the new term at its output from spare cells. The ECO 1
+       scripts are not changed.
+     - frozen check of ``giglio_llc_eco2`` with no exception, and the release 1.1
+       layout rebuilt byte for byte
+   * - 23
+     - The new flops have no reset pin, so reset reaches them only through the data
+       input. No test reads the field after a reset in mid-traffic that follows an error
+       from a non-zero partition, in a read right behind the error lookup, or after a
+       clear right behind it.
+     - minor
+     - These cases are added to the parity run and checked against the reference
+       model, which carries the partition.
+     - ``parity`` on the patched copy, failing on the release 1.1 RTL

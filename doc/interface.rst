@@ -218,10 +218,12 @@ fills, so ``ERR_INJECT`` makes at most one bad way in a set.
 
 From release 1.1, each such request is also logged. ``ERR_COUNT`` counts the requests
 answered with the error flag because of a parity error, and ``ERR_LOG`` holds the set
-and the failing ways of the first of them in request order. Firmware reads the log,
-clears it by writing 0, and then sees the next failing set. Only lookups (``RD``,
-``WR``, ``INV``) read a set, so only they are logged and counted. A configuration
-error and a reserved opcode are neither.
+and the failing ways of the first of them in request order. From release 1.2 the log
+also holds that request's partition ID, taken together with the set and ways. Like them,
+it reads 0 while the log is empty (after a reset and after a clear), and later parity
+errors leave it alone. Firmware reads the log, clears it by writing 0, and then sees the
+next failing set. Only lookups (``RD``, ``WR``, ``INV``) read a set, so only they are
+logged and counted. A configuration error and a reserved opcode are neither.
 
 Utility monitor
 ---------------
@@ -321,7 +323,8 @@ Address        Name         Access  Content
 0x07           ERR_LOG      RW      bit 31 valid, bits [27:16] the ways whose tag words
                                     failed parity (way w at bit 16+w), bits [10:0] the set,
                                     of the first such request in request order since reset
-                                    or since the last accepted write (release 1.1)
+                                    or since the last accepted write (release 1.1), and
+                                    bits [30:28] that request's partition ID (release 1.2)
 0x08 + p       OFFSET[p]    RW      bits [5:0]: sample offset of partition p
 0x10 + p       FIXED[p]     RW      bit 4 enable, bits [3:0] fixed quota of partition p
 0x18 + p       QUOTA[p]     RO      bits [3:0]: active quota of partition p
@@ -369,12 +372,15 @@ age-buffer room                             free in timing; the flag in the resp
 write-back buffer room                      as the rule in Utility monitor gives, and
                                             shown by the flag in the response
 a parity-error lookup, then an ``ERR_LOG``  the read returns the lookup's set and ways
-or ``ERR_COUNT`` read right behind it       and the count that includes it (release 1.1)
+or ``ERR_COUNT`` read right behind it       and the count that includes it (release 1.1),
+                                            and the lookup's partition (release 1.2)
 a parity-error lookup, then an ``ERR_LOG``  the lookup is logged first and the clear
 clear right behind it                       empties the log, so the next parity error is
-                                            the one logged (release 1.1)
+                                            the one logged (release 1.1), and the partition
+                                            reads 0 until then (release 1.2)
 an ``ERR_LOG`` clear, then a parity-error   the clear comes first and the lookup is
-lookup right behind it                      logged (release 1.1)
+lookup right behind it                      logged (release 1.1), with its partition
+                                            (release 1.2)
 ==========================================  ===============================================
 
 Latency and throughput
