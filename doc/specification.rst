@@ -877,6 +877,49 @@ of its logic: a metal-only change of this size would need about five times their
 in the north band. The spares are meant for fixes of a few gates and flops, such as a
 wrong decode, a missing term or one more pipeline bit.
 
+Tests of the partition field (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (ECO 2) adds the partition of the logged request to ``ERR_LOG`` as bits
+[30:28]. The reference model takes it together with the set and ways, and the parity run
+tests it in the cases below. Each read is checked against the model and against the
+word that the case states. Four case sets are given bad tag words through the SRAM
+models' backdoor (way 0, way 11, ways 5 and 7, and ways 1, 4 and 10), and a fifth stays
+clean. The cases run after ECO 1's reset test and end on a reset of their own, so the
+saturation test at the end of the run starts from an empty log and a zero count as
+before.
+
+=====================================  ==================================================
+Case                                   What it checks
+=====================================  ==================================================
+``partition_log_each_partition``       An error lookup of each partition in turn (0, 7,
+                                       3, 5, 1, 6, 2, 4), each after a clear, is logged
+                                       with its partition, set and ways.
+``partition_log_first_kept``           The first partition stays through later errors of
+                                       other partitions, a clean lookup and a refused
+                                       write of 0x7000_0000. It is run with partition 6
+                                       first and again with 0 first and 7 behind it.
+``partition_log_read_behind_error``    A read in the flit right behind an error lookup
+                                       of partition 7 returns it, and so does a read
+                                       behind a second error of partition 2. An error
+                                       of partition 4 right behind a clear is logged,
+                                       and the read right behind it returns 4.
+``partition_log_clear_behind_error``   A clear right behind an error lookup of partition
+                                       5 leaves the log at 0, also after a clean lookup
+                                       of partition 3, and the next error (partition 2)
+                                       is logged.
+``partition_log_reset_after_error``    An error of partition 6 is logged and read, then
+                                       the block is reset with lookups in flight, errors
+                                       of other partitions among them. The log and the
+                                       count read 0 afterwards, also after a clean lookup
+                                       of partition 7.
+=====================================  ==================================================
+
+ECO 1's reads of ``ERR_LOG`` in the same run now expect the partition of the lookup they
+log as well. On the release 1.1 RTL, whose bits [30:28] always read 0, the run fails at
+every read that expects a partition other than 0. The cases add 2,835 clocks to the
+parity run, most of them the initialization after the reset.
+
 Targets
 -------
 

@@ -18,6 +18,8 @@ Patch                          Changes
                                search
 ``error_log_model.patch``      the reference model's registers
 ``error_log_bench.patch``      the parity run's tests of both registers
+``partition_log_model.patch``  ECO 2: the partition in the model's ``ERR_LOG``
+``partition_log_bench.patch``  ECO 2: the parity run's cases of the partition field
 =============================  ===================================================
 
 The ECO stage then runs on the release's routed database (``make eco-layout``):
