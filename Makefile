@@ -16,6 +16,7 @@ include model/model.mk
 include signoff/scripts/own_checks.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME
@@ -246,20 +247,33 @@ $(SELFTEST)/open_top_layers.status: $(SELFTEST)/open_top_layers.lef agreement-al
 # The utilization check reads the floorplan's DEF.
 $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
-# Whole sign-off: release 1.0 by the command, then the project's own scripts; then ECO 1
-# the same way (eco/eco.mk). The views' agreement runs come after it (handoff-agreement and
-# eco-handoff-agreement), since four of its checks are listed misses.
+# Whole sign-off: release 1.0 by the command, then the project's own scripts; ECO 1 and
+# ECO 2 the same way (eco/eco.mk, eco/eco2.mk). The layouts are built first, in order;
+# then release 1.0's sign-off runs beside those of the two ECOs, which follow each other,
+# since each run takes one core most of the time. The views' agreement runs come after
+# it (handoff-agreement, eco-handoff-agreement and eco2-handoff-agreement), since four
+# of their checks are listed misses.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+RELEASE_SIGNOFF_THREADS := 4
+.PHONY: signoff-release signoff-ecos
 signoff: handoff flow-reports
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	$(MAKE) check-own-selftest
-	$(MAKE) mutant-proofs
-	$(MAKE) eco-signoff
+	$(MAKE) eco-handoff
+	$(MAKE) eco2-handoff eco2-timing
+	$(MAKE) -j2 signoff-release signoff-ecos
+
+signoff-release:
+	signoff run $(CONFIG) -j $(RELEASE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -j1 own-checks
+	$(MAKE) -j1 check-own-selftest
+	$(MAKE) -j1 mutant-proofs
+
+signoff-ecos:
+	$(MAKE) -j1 eco-signoff
+	$(MAKE) -j1 eco2-signoff
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -283,6 +297,10 @@ ci-function:
 # ECO 1: the patched copy's description and testbench
 ci-eco: eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco1 -j $(THREADS)
+
+# ECO 2: the patched copy's description and testbench
+ci-eco2: eco2-sources
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/ci/eco2 -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 
