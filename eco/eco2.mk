@@ -45,11 +45,21 @@ ECO2_NEW ?= $(ECO2_DIR)/syn/giglio_llc.v
 
 eco2-map: $(ECO2_EDITS)
 
-$(ECO2_EDITS): $(ECO2_NEW) $(ECO2_START)/giglio_llc.gds flow/eco2_map.py flow/eco_patch.py
+# Slews of the released nets with their extracted parasitics, for the branch budget
+$(ECO2_DIR)/map/slews.txt: $(ECO2_START)/giglio_llc.gds $(ECO_DIR)/handoff/giglio_llc.slow.spef flow/eco2_slews.tcl
+	@mkdir -p $(@D)
+	ECO2_START_ODB=$(ECO2_START_ODB) ECO2_SDC=constraints/giglio_llc_func.sdc ECO2_SLEWS=$@.new \
+		ECO2_SPEF=$(ECO_DIR)/handoff/giglio_llc.slow.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
+		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/eco2_slews.tcl > $(@D)/slews.log 2>&1 \
+		|| { tail -n 20 $(@D)/slews.log; exit 1; }
+	mv $@.new $@
+
+$(ECO2_EDITS): $(ECO2_NEW) $(ECO2_START)/giglio_llc.gds $(ECO2_DIR)/map/slews.txt flow/eco2_map.py flow/eco_patch.py
 	@mkdir -p $(@D)
 	python3 -B flow/eco2_map.py --new $(ECO2_NEW) --layout $(ECO2_START)/giglio_llc.v \
 		--def $(ECO2_START)/giglio_llc.def --top giglio_llc --lef $(SYN_LEFS) --lib $(ECO2_MAP_LIBS) \
-		--tcl $@.new --report $(@D)/map.rpt --work $(@D) > $(@D)/map.log 2>&1 \
+		--slews $(ECO2_DIR)/map/slews.txt --tcl $@.new --report $(@D)/map.rpt --work $(@D) > $(@D)/map.log 2>&1 \
 		|| { tail -n 5 $(@D)/map.log; exit 1; }
 	@tail -n 1 $(@D)/map.log
 	mv $@.new.branches $(@D)/branches.txt
@@ -58,10 +68,11 @@ $(ECO2_EDITS): $(ECO2_NEW) $(ECO2_START)/giglio_llc.gds flow/eco2_map.py flow/ec
 # Bad input for the mapping's proof: the mapping without the first result register's
 # reconnection must fail its proof.
 ECO2_MAP_SELFTEST := $(ECO2_DIR)/map_selftest
-eco2-map-selftest: $(ECO2_NEW) $(ECO2_START)/giglio_llc.gds flow/eco2_map.py flow/eco_patch.py
+eco2-map-selftest: $(ECO2_NEW) $(ECO2_START)/giglio_llc.gds $(ECO2_DIR)/map/slews.txt flow/eco2_map.py flow/eco_patch.py
 	@mkdir -p $(ECO2_MAP_SELFTEST)
 	@python3 -B flow/eco2_map.py --new $(ECO2_NEW) --layout $(ECO2_START)/giglio_llc.v \
 		--def $(ECO2_START)/giglio_llc.def --top giglio_llc --lef $(SYN_LEFS) --lib $(ECO2_MAP_LIBS) \
+		--slews $(ECO2_DIR)/map/slews.txt \
 		--tcl $(ECO2_MAP_SELFTEST)/edits.tcl --report $(ECO2_MAP_SELFTEST)/map.rpt --work $(ECO2_MAP_SELFTEST) \
 		--break-edit > $(ECO2_MAP_SELFTEST)/map.log 2>&1; echo $$? > $(ECO2_MAP_SELFTEST)/status
 	@if [ "$$(cat $(ECO2_MAP_SELFTEST)/status)" = 0 ]; then \

@@ -46,6 +46,23 @@ NET_SEARCH_UM = 60.0
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 JOIN_LAYERS = {"M2", "M3", "M4", "M5"}
 ROUNDS = 12
+# A released net's branch is held to its slew: its extracted slew at the slow corner, plus
+# so many ps a um of branch, within 93% of the limit. The rates of the cells below were
+# measured in the first routed ECO 2 layout (AND2x2 in its timing run's estimate); other
+# cells take the greatest rate seen, for x1, divided by their drive.
+SLEW_RATES = {
+    "AO21x1_ASAP7_75t_R": 4.7,
+    "AND3x1_ASAP7_75t_R": 3.6,
+    "OA332x1_ASAP7_75t_R": 2.2,
+    "INVx1_ASAP7_75t_R": 2.2,
+    "AND2x2_ASAP7_75t_R": 2.0,
+    "BUFx3_ASAP7_75t_R": 1.1,
+    "INVx2_ASAP7_75t_SL": 1.0,
+    "BUFx5_ASAP7_75t_R": 0.9,
+}
+SLEW_PS_PER_UM_REPEATER = 3.3
+SLEW_PS_PER_UM_GATE = 4.7
+SLEW_BUDGET_PS = 112.0
 OPTIONS = 400
 
 
@@ -202,8 +219,14 @@ class Placement:
                     last = point
                     index = end + 1
                     continue
-                if word in ("RECT", "VIRTUAL", "+"):
-                    layer = None if word == "+" else layer
+                if word == "RECT":
+                    # a patch of metal beside the last point, not a point of the path
+                    index = tokens.index(")", index) + 1
+                    continue
+                if word == "VIRTUAL":
+                    last = None
+                if word == "+":
+                    layer = None
                 index += 1
             self.layers[name] = used
             self.segments[name] = segments
@@ -212,7 +235,7 @@ class Placement:
 
 class Mapper:
     def __init__(self, design, extra):
-        self.functions, self.new, self.layout, self.place = design
+        self.functions, self.new, self.layout, self.place, self.slews = design
         self.extra = extra
         self.new_sim = base.Simulator(self.new, self.functions, extra)
         self.layout_sim = base.Simulator(self.layout, self.functions, extra)
@@ -363,16 +386,34 @@ class Mapper:
             value = self.layout_sim.net(net)
             if net not in self.layout_sim.scan_dependent and value not in (0, self.mask):
                 values[value].append(net)
+        choices = []
         for value, nets in values.items():
             term = ~value & self.mask
             if low & ~term == 0 and term & ~high == 0:
-                return self.buffered(nets, centre, free, values.get(term, []))
-        raise CheckFailure("no layout net near the result registers carries the ERR_LOG read term")
+                choices.extend(self.buffered(nets, centre, free, values.get(term, [])))
+        # The two inputs of the gate that makes T, into a spare NAND2 followed by a spare
+        # buffer, where the nets that carry T or ~T can't take a branch
+        for value, nets in values.items():
+            if not (low & ~value == 0 and value & ~high == 0):
+                continue
+            for net in nets:
+                inst = self.layout.driver[net][0]
+                master, pins = self.layout.insts[inst]
+                inputs = [pins[pin] for pin in sorted(pins) if self.layout.direction(master, pin) != "OUTPUT"]
+                if len(inputs) != 2:
+                    continue
+                first, second = (self.layout_sim.net(other) for other in inputs)
+                if first & second == value:
+                    choices.extend(self.gated([inputs[0]], [inputs[1]], centre, free))
+        if not choices:
+            raise CheckFailure("no spare buffer or inverter near the result registers can take the ERR_LOG "
+                               "read term from a layout net that carries it")
+        return sorted(choices, key=lambda choice: choice[0])
 
     def buffered(self, nets, centre, free, positive):
         """~T feeds one gate of each bit, so it gets a spare cell of its own near the result
         registers, and the released net takes a single branch: a buffer on a net that carries
-        ~T or an inverter on one that carries T. Returns the choices, best first."""
+        ~T or an inverter on one that carries T. Returns (cost, chain) choices."""
         choices = []
         for kind, sources in (("buf", nets), ("inv", positive)):
             for source in sources:
@@ -382,14 +423,36 @@ class Mapper:
                         continue
                     join = self.joined([source], gate_at)
                     if join is not None:
-                        choices.append((wire_cost(join[0]) + distance(gate_at, centre), gate, join))
-        if not choices:
-            raise CheckFailure("no spare buffer or inverter near the result registers can take the ERR_LOG read term")
-        return sorted(choices)
+                        chain = [(gate, {"A": join}, "eco2_read_enable_n")]
+                        choices.append((wire_cost(join[0]) + distance(gate_at, centre), chain))
+        return choices
+
+    def gated(self, firsts, seconds, centre, free):
+        """A spare NAND2 of two nets whose AND is T, and a spare buffer beside it for ~T."""
+        choices = []
+        for gate in free.get("nand2", []):
+            gate_at = self.at(gate)
+            if distance(gate_at, centre) > REACH_X2_UM / 2:
+                continue
+            first = self.joined(firsts, gate_at)
+            second = self.joined(seconds, gate_at)
+            if first is None or second is None:
+                continue
+            buffers = [name for name in free.get("buf", []) if distance(self.at(name), gate_at) <= REACH_X1_UM / 4]
+            if not buffers:
+                continue
+            buffer = min(buffers, key=lambda name: distance(self.at(name), centre))
+            chain = [(gate, {"A": first, "B": second}, "eco2_read_enable_raw"),
+                     (buffer, {"A": (distance(self.at(buffer), gate_at), "eco2_read_enable_raw")},
+                      "eco2_read_enable_n")]
+            cost = wire_cost(first[0], second[0]) + distance(self.at(buffer), centre) + 5.0
+            choices.append((cost, chain))
+        return choices
 
     def use_enable(self, choice):
-        _, gate, join = choice
-        self.enable_gate = (gate, {"A": join})
+        _, chain = choice
+        self.enable_gate = chain
+        gate = chain[-1][0]
         self.virtual["eco2_read_enable_n"] = (self.at(gate), self.place.master[gate])
         return ["eco2_read_enable_n"]
 
@@ -445,14 +508,17 @@ class Mapper:
 
     # Assignment
     def hop(self, nets, point):
-        """The nearest pin of any of the nets to the point: (distance, net). The router may join
-        a branch at the net's wiring instead, which only shortens it."""
+        """The nearest pin, or wire on M2 to M5, of any of the nets to the point: (distance, net)."""
         best = None
         for net in nets:
-            for pin in self.pins_of(net):
-                length = distance(pin, point)
-                if best is None or length < best[0]:
-                    best = (length, net)
+            lengths = [distance(pin, point) for pin in self.pins_of(net)]
+            if net not in self.virtual:
+                wire = self.wire_hop(net, point)
+                if wire is not None:
+                    lengths.append(wire)
+            length = min(lengths)
+            if best is None or length < best[0]:
+                best = (length, net)
         return best
 
     def nearest_pin(self, net, point):
@@ -518,7 +584,15 @@ class Mapper:
         else:
             master = self.layout.insts[self.layout.driver[net][0]][0]
             wire = self.wire_of(net)
-        if wire + self.added[net] + length > reach_of(master):
+        if net in self.slews:
+            rate = SLEW_RATES.get(master)
+            if rate is None:
+                rate = (SLEW_PS_PER_UM_REPEATER if master.startswith(("INV", "BUF")) else SLEW_PS_PER_UM_GATE) \
+                    / drive_of(master)
+            rise = rate * (self.added[net] + length)
+            if self.slews[net] + rise > SLEW_BUDGET_PS:
+                return None
+        elif wire + self.added[net] + length > reach_of(master):
             return None
         return length, net
 
@@ -658,14 +732,16 @@ class Mapper:
     def write_edits(self, choice):
         self.cells = []
         if self.enable_gate:
-            gate, inputs = self.enable_gate
             self.lines.append("# ~T, the ERR_LOG read of an access clock")
-            self.add_net("eco2_read_enable_n")
-            for pin, join in sorted(inputs.items()):
-                self.connect(gate, pin, join[1])
-            self.connect(gate, "Y", "eco2_read_enable_n")
-            kind = SPARE.match(gate).group(2)
-            self.cells.append((kind, gate, "ERR_LOG read term, inverted", list(inputs.values())))
+            for gate, inputs, output in self.enable_gate:
+                self.add_net(output)
+                for pin, join in sorted(inputs.items()):
+                    self.connect(gate, pin, join[1])
+                self.connect(gate, "Y", output)
+                kind = SPARE.match(gate).group(2)
+                role = "ERR_LOG read term, inverted" if output == "eco2_read_enable_n" else "ERR_LOG read term, NAND"
+                self.cells.append((kind, gate, role, [join for join in inputs.values()
+                                                      if not join[1].startswith("eco2_")]))
         for bit in range(BITS):
             option = choice[bit]
             info = self.bits[bit]
@@ -770,6 +846,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--slews", required=True, help="slew in ps of each released net at the slow corner")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
@@ -782,7 +859,7 @@ def main():
     masters, sites = read_lefs(args.lef)
     functions = base.read_functions(args.lib)
     design = (functions, base.Netlist(args.new, args.top, masters), base.Netlist(args.layout, args.top, masters),
-              Placement(args.def_file, masters, sites))
+              Placement(args.def_file, masters, sites), read_slews(args.slews))
 
     # Map, prove, and map again with the counterexamples as further patterns. Rare functions
     # such as the read term are 1 in few random patterns, so a net can match one by chance.
@@ -845,6 +922,19 @@ def main():
           "proved equal to the new netlist at every register, macro and output")
 
 
+def read_slews(path):
+    slews = {}
+    try:
+        for line in open(path):
+            name, value = line.rsplit(None, 1)
+            slews[name.replace("\\", "")] = float(value)
+    except (OSError, ValueError) as error:
+        raise CheckFailure(f"unreadable slews {path} ({error})")
+    if not slews:
+        raise CheckFailure(f"no slews in {path}")
+    return slews
+
+
 def map_once(design, extra):
     """One mapping from the signatures on the random patterns and the counterexamples so far."""
     mapper = Mapper(design, extra)
@@ -870,7 +960,8 @@ def map_once(design, extra):
     failures = []
     for option in mapper.read_enable(centre, free):
         enable = mapper.use_enable(option)
-        rest = {kind: [name for name in names if name != option[1]] for kind, names in free.items()}
+        taken = {cell for cell, _, _ in option[1]}
+        rest = {kind: [name for name in names if name not in taken] for kind, names in free.items()}
         try:
             choice = mapper.assign(rest, enable)
         except CheckFailure as failure:
