@@ -877,8 +877,177 @@ of its logic: a metal-only change of this size would need about five times their
 in the north band. The spares are meant for fixes of a few gates and flops, such as a
 wrong decode, a missing term or one more pipeline bit.
 
-Tests of the partition field (release 1.2)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+ECO 2: the partition in the error log (release 1.2)
+-----------------------------------------------------
+
+The chip's error handler has to know which partition a logged parity error belonged to,
+so release 1.2 adds the partition of the logged request to ``ERR_LOG`` as bits [30:28]
+(interface, Configuration registers). It is taken with the set and ways when the log
+becomes valid, reads 0 while the log is empty, and later errors leave it alone. We make
+the change in metal only on the release 1.1 layout, with the spare cells that release
+1.1 laid: the same cells stay in the same places, fill included, and only wires and vias
+change.
+
+In the RTL the change is three flops beside ``error_log_set``, loaded from the victim
+search's ``v1_part`` with the same enable and cleared with the rest of the log, and a
+new term in three bits of the configuration read. The patched RTL synthesizes to 47,540
+cells, against 47,626 for release 1.1, since synthesis maps some unchanged logic anew.
+That netlist is only the reference of the proofs: the layout keeps its own logic and
+gains the new function from spare cells.
+
+The mapping
+~~~~~~~~~~~
+
+For each bit the layout needs a flop whose next state is ``L & part | H & field``, where
+``L`` loads the log and ``H`` holds it, and the released read logic of the result
+register gains one term at its output: ``D = D_old | T & field``, where ``T`` is an
+``ERR_LOG`` read in its access clock. ``L``, ``H``, the partition bits, ``T`` and
+``D_old`` all exist as nets in the release 1.1 layout. The spare flop (``SDFHx1``) has no
+reset pin and only ``QN``, so reset and clear reach it through ``L`` and ``H``, which
+are both 0 then, and its output is inverted where the logic needs the field itself. The
+kit has no 2:1 mux, so the next state is an ``AO22`` with an inverter from ``QN``, or a
+``NOR2`` of ``~H`` and ``QN`` into an ``AOI21`` with an inverter. The read term is an
+``OAI21`` of ``QN``, ``~T`` and ``~D_old``, or a ``NOR2`` of ``QN`` and ``~T``, a second
+``NOR2`` with ``D_old`` and an inverter.
+
+``flow/eco2_map.py`` finds the spare cells by query (a spare is unused when every input
+hangs on a low tie and no output is connected) and the layout nets by their function:
+both netlists are simulated on the same random patterns, as for ECO 1, and a net
+qualifies when its signature equals the function the mapping needs. Only spare flops
+on ungated ``clk`` leaves qualify, since 28 of the 82 pairs hang on ``bus_clk``. A new
+net is held to 75% of its driver's reach at the slow corner under the 120 ps slew limit
+(an x1 gate or a spare flop about 40 um, a ``BUFx2`` about 85 um). A released net that
+takes a branch is held to its own extracted slew plus the branch's rise, within 112 ps,
+counting the branches that earlier bits added to it, and the branch may join its pins
+or its wiring on M2 to M5. The rise is taken at rates measured in the first routed
+layout of this ECO: from 0.9 ps a um for a ``BUFx5`` to 4.7 for an ``AO21x1``. The
+cheapest assignment of cells over the three bits is kept. ``~T`` feeds one gate of each
+bit, so it gets a spare buffer of its own near the result registers, and a spare buffer
+carries ``QN`` to a read term beyond the flop's reach.
+
+The read term is 1 in few random patterns, so a dozen unrelated nets share its
+signature. The edited layout netlist is therefore proved equal to the synthesized
+patched RTL at every register, macro and output (with each field flop under its
+register's name), and a counterexample, with its one-source flips inside the changed
+cones, goes back into the patterns. In the final mapping the first round took a wrong
+net and the second was proved. The proof fails, as it should, when the reconnection of
+the first result register is left out (``make eco2-map-selftest``).
+
+Before any routing, ``flow/eco2_timing.tcl`` times the mapped netlist in each mode at
+both corners with the grade's derates. Unchanged nets keep release 1.1's extracted
+parasitics, a released net that only gains a pin keeps them with a wire of the branch's
+length added, and new nets and nets that lose a pin are estimated from placement.
+
+The first routed layout failed one check. ``~T`` was taken from the net that carries it
+(``eco1__036211_``, an ``INVx2`` with 24 loads), whose extracted slew of 95.7 ps left
+too little room: its 30.6 um branch took it to 125.4 ps at the slow corner, 22 loads of
+the released read logic with it. The reach rule had let it through, and the timing run
+had taken the branch's length to the net's wiring as 9.7 um, since its parser read the
+DEF's metal patches as path points. The net of ``T`` itself (an ``AND2x2`` at 92.4 ps)
+had no more room, so ``~T`` now comes from a spare ``NAND2`` of the two inputs of the
+gate that makes ``T`` (56.3 and 43.9 ps), with a spare buffer behind it, and each
+released net's branch is held to its slew as above.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The change takes 22 spare cells from four clusters in the north band, between the
+victim search and the configuration registers. Field bit n is ``ERR_LOG`` bit 28 + n,
+and the last column gives the longest hop from the cell to a pin, or to wiring on M2 to
+M5, of a released net that it joins:
+
+====================  =======  ========  ======================================  ================
+Cell                  Type     At (um)   Serves                                  Longest hop (um)
+====================  =======  ========  ======================================  ================
+``spare_71_nand2_0``  NAND2x1  176, 239  ``~T`` from the inputs of ``T``         26.7
+``spare_71_buf_0``    BUFx2    176, 239  ``~T`` to the three read terms
+``spare_70_sdfh_1``   SDFHx1   173, 201  field bit 0 (``clknet_leaf_105_clk``)
+``spare_70_nor2_0``   NOR2x1   176, 201  field bit 0 held (``~H``, ``QN``)       8.9
+``spare_70_aoi21_0``  AOI21x1  176, 202  next state of field bit 0, inverted     9.3
+``spare_70_inv_0``    INVx2    176, 201  next state of field bit 0
+``spare_70_buf_1``    BUFx2    176, 201  ``QN`` of field bit 0 to its read term
+``spare_71_nor2_0``   NOR2x1   175, 239  read term of ``result_data[28]``        0.7
+``spare_71_nor2_1``   NOR2x1   177, 239  ``result_data[28]`` next, inverted      21.5
+``spare_71_inv_1``    INVx2    176, 239  ``result_data[28]`` next                22.1
+``spare_70_sdfh_0``   SDFHx1   177, 202  field bit 1 (``clknet_leaf_105_clk``)
+``spare_70_inv_1``    INVx2    176, 200  field bit 1 from ``QN``
+``spare_70_ao22_0``   AO22x1   176, 199  next state of field bit 1               18.1
+``spare_70_buf_0``    BUFx2    176, 201  ``QN`` of field bit 1 to its read term
+``spare_71_oai21_0``  OAI21x1  175, 240  read term of ``result_data[29]``        22.9
+``spare_72_sdfh_0``   SDFHx1   216, 200  field bit 2 (``clknet_leaf_60_clk``)
+``spare_72_inv_0``    INVx2    214, 200  field bit 2 from ``QN``
+``spare_72_ao22_0``   AO22x1   215, 201  next state of field bit 2               11.5
+``spare_72_buf_1``    BUFx2    215, 201  ``QN`` of field bit 2 to its read term
+``spare_73_nor2_0``   NOR2x1   215, 239  read term of ``result_data[30]``        39.6
+``spare_73_nor2_1``   NOR2x1   215, 240  ``result_data[30]`` next, inverted      27.1
+``spare_73_inv_1``    INVx2    215, 239  ``result_data[30]`` next                26.0
+====================  =======  ========  ======================================  ================
+
+Two released cells are left without a load: the inverter that drove
+``result_data[29]`` (the ``OAI21`` takes its input instead) and the low tie of one flop
+pair, both of whose flops are now used. Every other spare stays as release 1.1 laid it.
+The inventory left, counted by where each cell stands:
+
+=================  ===============================================================================
+Region             Cells left
+=================  ===============================================================================
+below the monitor  ao22 6, aoi21 6, buf 12, inv 12, nand2 12, nor2 12, oai21 6
+bus column         ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on bus_clk 56
+east strip         ao22 3, aoi21 3, buf 6, inv 6, nand2 6, nor2 6, oai21 3
+monitor channel    ao22 3, aoi21 3, buf 6, inv 6, nand2 6, nor2 6, oai21 3
+north band         ao22 18, aoi21 19, buf 36, inv 35, nand2 40, nor2 35, oai21 19, SDFH on clk 66
+south band         ao22 10, aoi21 10, buf 20, inv 20, nand2 20, nor2 20, oai21 10
+way channel 0      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 7
+way channel 1      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 4
+way channel 2      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 4
+way channel 3      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 4
+way channel 4      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 8
+way channel 5      ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5, SDFH on clk 12
+west strip         ao22 5, aoi21 5, buf 10, inv 10, nand2 10, nor2 10, oai21 5
+=================  ===============================================================================
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires and the clock trunks of any net that it reroutes, so
+``flow/eco2_route.tcl`` routes the changed nets in a session of their own, from the
+release 1.1 DEF, with every other net's wiring held as special wiring, and on M2 to M5
+only. A new net is routed whole. A released net that loses a pin (a spare's low tie, or
+the net that fed a result register) is routed again whole, and must have no wiring
+above M5. A released net that only gains a pin keeps all its wiring, and the router adds
+a branch to its nearest wiring on M5 or below. ``flow/eco2_stage.tcl`` then applies the
+same edits to the release 1.1 database and replaces only the changed nets' wiring, and
+``flow/eco2_check.py`` compares the result with the release 1.1 DEF: it fails on any
+cell added, removed, moved or resized, any change to pins, outline or special nets, any
+wiring change on a net the edits leave alone, any shape change on M6 to M9 or V5 to V8,
+and a changed net left open. It fails as it should on a copy with one M6 wire of an
+untouched net moved and on one with a via of a changed net left out
+(``make eco2-stage-selftest``).
+
+For this change the stage routes 40 nets: 19 new ones, 9 released nets that lose a pin
+and 12 that take branches. They add 441 um of wire (364 um before, 805 um after), all on
+M2 to M5. The masks that change are M1 to M5 and V1 to V4 (a via's enclosures count on
+the metal below and above it); M6 to M9 and V5 to V8 keep every shape of release 1.1:
+
+=====  =======  =====
+Layer  Removed  Added
+=====  =======  =====
+V1     53       70
+M2     83       101
+V2     61       93
+M3     49       103
+V3     2        79
+M4     4        119
+V4     0        109
+M5     8        58
+=====  =======  =====
+
+The cost is 22 of the 1,312 spare cells and no area. The block's worst setup slack falls
+from +55.1 to +49.1 ps at SS, on the log's own paths, whose load and hold nets now also
+feed the field's flops.
+
+Tests
+~~~~~
 
 Release 1.2 (ECO 2) adds the partition of the logged request to ``ERR_LOG`` as bits
 [30:28]. The reference model takes it together with the set and ways, and the parity run
