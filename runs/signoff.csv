@@ -29,3 +29,18 @@ giglio_llc_eco1,setup_slack_ns,0.05505
 giglio_llc_eco1,synth_cells,47626
 giglio_llc_eco1,timed_endpoints,77559
 giglio_llc_eco1,wire_length_um,1.02423e+06
+giglio_llc_eco2,bench_bank_latency_clk,8
+giglio_llc_eco2,bench_lookups_per_clk,0.75
+giglio_llc_eco2,cell_area_um2,11609.4
+giglio_llc_eco2,core_area_um2,99034.6
+giglio_llc_eco2,die_area_um2,101829
+giglio_llc_eco2,excepted_endpoints,4
+giglio_llc_eco2,exceptions,5
+giglio_llc_eco2,hold_slack_ns,0.007941
+giglio_llc_eco2,max_delays_ns,8
+giglio_llc_eco2,period_ns,1.111
+giglio_llc_eco2,power_mw,82.2537
+giglio_llc_eco2,setup_slack_ns,0.0491
+giglio_llc_eco2,synth_cells,47540
+giglio_llc_eco2,timed_endpoints,77565
+giglio_llc_eco2,wire_length_um,1.02467e+06
