@@ -38,8 +38,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 20:37  c3462e1 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-24 22:23  29cf7f4, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_1
 12-24 22:35  ECO 1 bench, new case   parity run   --      --       --     --        --   --       error_log_clear_order
-12-25 03:10  ECO 2 mapping 1         sign-off     +43.4   0        +7.9   --        0    11,609   eco2_metal_only
-12-25 04:40  ECO 2 mapping 2         sign-off     +49.1   0        +7.9   --        0    11,609   eco2_metal_only
+12-25 03:10  ECO 2 mapping 1         sign-off     +43.4   0        +7.9   --        --   11,609   eco2_metal_only
+12-25 04:40  ECO 2 mapping 2         sign-off     +49.1   0        +7.9   --        --   11,609   eco2_metal_only
 12-25 04:46  ECO 2, record           sign-off     +49.1   0        +7.9   0         0    11,609   eco2_metal_only
 12-24 23:55  29cf7f4 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
