@@ -1,7 +1,7 @@
 # Picture of ECO 2 for the README: the rewired spare cells and the changed nets' wiring,
 # over the north band around the error log. Highlight group 0 (green) holds the spare
 # cells that the edits use, group 1 (yellow) the released cells that the new branches
-# join, and the changed nets are drawn in group 2 (cyan). Other cells are outlines.
+# join, and the changed nets are drawn in group 2 (cyan). Other cells are left out.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,8 +16,7 @@ file mkdir $::env(PICTURE_DIR)
 set block [ord::get_db_block]
 
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Cells and nets that the edits name
