@@ -223,6 +223,40 @@ layout and keep the release's names; ``make eco-handoff`` writes them to
   54.5 mW as before. Leakage stays at 1.7 mW, and the block's static drop at 5.9 mV
   (0.84%).
 
+Release 1.2 (ECO 2)
+-------------------
+
+Release 1.2 adds the partition of the logged request to ``ERR_LOG``, made in metal only
+on the release 1.1 layout with its spare cells ("Giglio-LLC specification", ECO 2). Its
+views come from the ECO's layout and keep the release's names; ``make eco2-handoff``
+writes them to ``build/eco2/handoff/``. Every figure below comes from the ECO 2 record
+run (run record "ECO 2 in metal only: mapping and first layouts"). For the chip:
+
+- Register: ``ERR_LOG`` (0x07) bits [30:28] hold the partition ID of the logged request
+  ("Giglio-LLC interface", Configuration registers). In release 1.1 they read 0. They
+  still read 0 while the log is empty, after reset and after a clear, so firmware
+  written for 1.1 that masks them sees no change. No other register, port, response or
+  latency changes.
+- Outline, pins, pin order, layers, supplies and the grid are unchanged, and so is every
+  cell and its place, the fill included. The sign-off command's frozen check held base
+  layers, placement, clock tree, pins, pin order and outline against the release 1.1
+  layout with no exception, and M6 to M9 with V5 to V8. The LEF abstract and
+  ``giglio_llc.pins`` are the same as in release 1.1.
+- Masks: only M1 to M5 and V1 to V4 change (40 nets, 441 um of wire added). A chip
+  that holds release 1.1's base layers and upper metals takes release 1.2 with new
+  masks for those nine layers only.
+- Clocks: no flop was added or moved, so the tree is release 1.1's. ``clk`` reaches its
+  registers at 293.0 to 324.7 ps at SS and 175.7 to 192.1 ps at FF, and ``bus_clk`` at
+  178.1 to 181.9 ps and 109.1 to 112.7 ps, as in release 1.1; skew over the ``clk``
+  sinks is 31.8 ps at SS and 17.6 ps at FF (31.7 and 17.6).
+- Scan: the same 16 chains and 14,555 flops in the same order. Three spare flops now
+  hold the field and capture its next state instead of 0, so the expected responses of
+  test patterns made for release 1.1 change at those flops and at what they feed.
+- Timing: the port budgets are unchanged. Sign-off setup slack is +49.1 ps at SS
+  (release 1.1: +55.1 ps), on the log's own paths, and hold +7.9 ps at FF (+7.3 ps).
+- Power: 82.3 mW at the typical corner on the same workload run (82.3 mW in release
+  1.1), leakage 1.7 mW, and the block's static drop 5.9 mV (0.84%).
+
 What was not checked
 --------------------
 
