@@ -1,0 +1,66 @@
+Release 1.2 sign-off from a fresh clone
+=======================================
+
+Run: a fresh clone of commit bd6a8fb in the project's workspace, with ``build/`` linked to
+an empty folder, and one ``make signoff THREADS=8``, unattended, started on 2026-12-25 at
+05:29:58 UTC. ``make`` rebuilt synthesis and the release 1.0 layout, then ECO 1's layout
+on it and ECO 2's on that, with all three sets of hand-off views, and then ran release
+1.0's sign-off (``-j 4``) beside ECO 1's and, after it, ECO 2's (``-j 8``), each followed
+by the project's own checks and bad inputs.
+
+Layouts
+-------
+
+The three final DEFs were compared with earlier runs byte for byte:
+
+=========================================  ==========================================
+Layout                                     Identical to
+=========================================  ==========================================
+release 1.0 (``build/flow/final``)         the 29cf7f4 fresh-clone run and the working
+                                           build
+release 1.1 (``build/eco1/flow/final``)    the 29cf7f4 fresh-clone run and the working
+                                           build
+release 1.2 (``build/eco2/flow/final``)    the ECO 2 record run's layout (working build)
+=========================================  ==========================================
+
+ECO 2's edit file and its stage report are identical to the record run's too::
+
+    PASS eco2_map: 22 spare cells, 60 connections, proved equal to the new netlist at every register, macro and output
+    PASS eco2_check: 40 nets rerouted, 22 spare cells, +440.9 um of wire, masks changed M1 V1 M2 V2 M3 V3 M4 V4 M5
+
+Sign-off
+--------
+
+ECO 1 passed as in release 1.1::
+
+    SIGNOFF PASS giglio_llc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO 2 record run on the same layout (working build, 2026-12-25 04:46 to 05:26, with
+``--record``)::
+
+    PASS  frozen       14 of 14 items passed, 332 s
+    PASS  slack        36 of 36 items passed, 334 s
+    PASS  lvs          7 of 7 items passed, 507 s
+    PASS  bench        16 of 16 items passed, 606 s
+    PASS  rtl          7 of 7 items passed, 693 s
+    PASS  mutants      2 of 2 items passed, 2034 s
+    PASS  clocks       16 of 16 items passed, 2354 s
+    SIGNOFF PASS giglio_llc_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.0491 hold_slack_ns=0.007941 power_mw=82.254 cell_area_um2=11609.4
+             cells_added=0 cells_removed=0 cells_moved=0 cells_resized=0 nets_rerouted=40
+             drc_violations=0 ir_drop_pct=0.84 synth_cells=47540
+
+On that layout, in the working build: all 16 own checks passed (skew 31.8 ps SS and
+17.6 ps FF, insertion 324.7 and 193.4 ps, 16 chains of 14,555 flops, the longest 962),
+their 13 bad inputs failed as they should, and so did the mapping proof's bad input and
+the stage check's two. The views' agreement runs gave 5 passed and 4 failed, the same
+four listed misses as releases 1.0 and 1.1 (the timing model's hold at the mesh request
+inputs: ``req_flit`` 8.1 ps apart at the slow corner and 5.5 ps at the fast one,
+``req_valid`` 5.4 ps at the slow one), and their three bad inputs failed as they should.
+
+CI on a fresh clone of bd6a8fb (``.ci/run`` with an empty ``HOME``), run beside the
+sign-off run: 10 passed, 0 failed, in 622 s, ECO 2's bench among them.
+
+Not yet recorded here: the end of the fresh-clone run (release 1.0's sign-off and own
+checks, ECO 1's own checks, ECO 2's sign-off and own checks). They are added when the run
+ends.
