@@ -31,9 +31,19 @@ ECO 2's edit file and its stage report are identical to the record run's too::
 Sign-off
 --------
 
-ECO 1 passed as in release 1.1::
+Release 1.0 and ECO 1 passed as before, with the same figures::
 
+    figures: synth_cells=47791 cell_area_um2=11410 power_mw=81.948 setup_slack_ns=0.061608 hold_slack_ns=0.008863
+    SIGNOFF PASS giglio_llc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    figures: synth_cells=47626 cell_area_um2=11609 power_mw=82.252 setup_slack_ns=0.05505 hold_slack_ns=0.007288
     SIGNOFF PASS giglio_llc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ECO 1's 16 own checks passed on its layout, and the patch proof's bad input failed as it
+should::
+
+    ok    eco_patch_break_sink: FAIL eco_patch: the patch without u_config.result_data[0]$_DFFE_PP_ D differs from the new netlist (counterexample)
+
+ECO 2's sign-off in the fresh run started after ECO 1's own checks.
 
 The ECO 2 record run on the same layout (working build, 2026-12-25 04:46 to 05:26, with
 ``--record``)::
@@ -61,6 +71,6 @@ inputs: ``req_flit`` 8.1 ps apart at the slow corner and 5.5 ps at the fast one,
 CI on a fresh clone of bd6a8fb (``.ci/run`` with an empty ``HOME``), run beside the
 sign-off run: 10 passed, 0 failed, in 622 s, ECO 2's bench among them.
 
-Not yet recorded here: the end of the fresh-clone run (release 1.0's sign-off and own
-checks, ECO 1's own checks, ECO 2's sign-off and own checks). They are added when the run
-ends.
+Not yet recorded here, at 07:35: the end of the fresh-clone run (release 1.0's own
+checks, their bad inputs and the mutant proofs; ECO 2's sign-off, own checks and bad
+inputs). They are added when the run ends.
