@@ -2,8 +2,8 @@ Release 1.2 sign-off from a fresh clone
 =======================================
 
 Run: a fresh clone of commit bd6a8fb in the project's workspace, with ``build/`` linked to
-an empty folder, and one ``make signoff THREADS=8``, unattended, started on 2026-12-25 at
-05:29:58 UTC. ``make`` rebuilt synthesis and the release 1.0 layout, then ECO 1's layout
+an empty folder, and one ``make signoff THREADS=8``, unattended, on 2026-12-25 from
+05:29:58 to 08:06:06 UTC (2 h 36 min 8 s, 18 GB of build), exit status 0. ``make`` rebuilt synthesis and the release 1.0 layout, then ECO 1's layout
 on it and ECO 2's on that, with all three sets of hand-off views, and then ran release
 1.0's sign-off (``-j 4``) beside ECO 1's and, after it, ECO 2's (``-j 8``), each followed
 by the project's own checks and bad inputs.
@@ -43,7 +43,31 @@ should::
 
     ok    eco_patch_break_sink: FAIL eco_patch: the patch without u_config.result_data[0]$_DFFE_PP_ D differs from the new netlist (counterexample)
 
-ECO 2's sign-off in the fresh run started after ECO 1's own checks.
+Release 1.0's 16 own checks passed, its 13 bad inputs failed as they should, and the
+mutant proofs came out as expected (104, 107 and all_heads proved, never_cleared fails in
+frame 15).
+
+ECO 2, with the record row committed before the run, passed all 30 checks, the frozen
+check against release 1.1 and the record among them, with the record run's figures::
+
+    PASS  frozen       14 of 14 items passed, 324 s
+    PASS  equiv        6 of 6 items passed, 399 s
+    PASS  lvs          7 of 7 items passed, 484 s
+    PASS  rtl          7 of 7 items passed, 712 s
+    PASS  drc          3 of 3 items passed, 1977 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: synth_cells=47540 cell_area_um2=11609 power_mw=82.254 setup_slack_ns=0.0491 hold_slack_ns=0.007941
+    SIGNOFF PASS giglio_llc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ECO 2's 16 own checks passed on its layout, and the mapping proof's and the stage
+check's bad inputs failed as they should::
+
+    ok    eco2_map_break_edit: FAIL eco2_map: the mapping without u_config.result_data[28]$_DFFE_PP_ D differs from the new netlist (counterexample)
+    ok    eco2_check_moved: FAIL eco2_check: net _000246_ is not touched by the edits and differs on M6
+    ok    eco2_check_open: FAIL eco2_check: changed net _025168_ is open at rebuffer1487/A
+
+Release 1.0's sign-off ran at ``-j 4`` beside the two ECOs' and was the longest step: its
+DRC alone took 4,545 s, against 1,977 s for ECO 2's at ``-j 8``.
 
 The ECO 2 record run on the same layout (working build, 2026-12-25 04:46 to 05:26, with
 ``--record``)::
@@ -71,6 +95,6 @@ inputs: ``req_flit`` 8.1 ps apart at the slow corner and 5.5 ps at the fast one,
 CI on a fresh clone of bd6a8fb (``.ci/run`` with an empty ``HOME``), run beside the
 sign-off run: 10 passed, 0 failed, in 622 s, ECO 2's bench among them.
 
-Not yet recorded here, at 07:35: the end of the fresh-clone run (release 1.0's own
-checks, their bad inputs and the mutant proofs; ECO 2's sign-off, own checks and bad
-inputs). They are added when the run ends.
+The own checks' bad inputs and the views' agreement runs on the ECO 2 layout were made in
+the working build (above), not in this run; ``make signoff`` runs the views' agreement
+after it, as for the earlier releases.

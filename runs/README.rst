@@ -41,6 +41,9 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 03:10  ECO 2 mapping 1         sign-off     +43.4   0        +7.9   --        --   11,609   eco2_metal_only
 12-25 04:40  ECO 2 mapping 2         sign-off     +49.1   0        +7.9   --        --   11,609   eco2_metal_only
 12-25 04:46  ECO 2, record           sign-off     +49.1   0        +7.9   0         0    11,609   eco2_metal_only
+12-25 05:29  bd6a8fb, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_2
+12-25 05:29  bd6a8fb ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_2
+12-25 05:29  bd6a8fb ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_2
 12-24 23:55  29cf7f4 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
