@@ -17,6 +17,7 @@ include signoff/scripts/own_checks.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
 include eco/eco2.mk
+include flow/grade_1ghz.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME

@@ -16,19 +16,29 @@ DIGESTS = $(FLOW_BUILD)/digests
 PLACED_DEF = $(FLOW_BUILD)/giglio_llc_placed.def
 FLOORPLAN_DEF_OUT = $(FLOW_BUILD)/giglio_llc_floorplan.def
 
+# Settings
+# The flow reads FLOW_CONFIG, and every stage's digest holds FLOW_SETTINGS_FILES. A speed
+# grade names its own settings file, which includes the block's, and the grade's scripts;
+# the defaults are the block's, so the block's stages and digests stay as they were.
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
+FLOW_SETTINGS_FILES ?= $(FLOW_DIR)/config.mk
+# The constraints that the netlist's digest holds: the block's, not a grade's
+FLOW_CONSTRAINTS ?= $(filter-out $(PROJECT_DIR)/constraints/giglio_llc_1ghz_%,$(wildcard $(PROJECT_DIR)/constraints/*.sdc))
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
 	OPENROAD_EXE=$(OPENROAD_EXE) FLOW_THREADS=$(FLOW_THREADS) \
 	SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(FLOW_SDC)
 
-SYNTH_INPUTS = $(NETLIST) $(FLOW_SDC) $(wildcard $(PROJECT_DIR)/constraints/*.sdc) $(FLOW_DIR)/config.mk
-FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pdn.tcl pins_bus.tcl pin_order.tcl bus.tcl rows.tcl layer_rc.tcl config.mk)
-PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,post_global_place.tcl bus_column.tcl rows.tcl scan.tcl layer_rc.tcl config.mk)
-DETAIL_PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,release_fences.tcl config.mk)
-CTS_INPUTS = $(addprefix $(FLOW_DIR)/,clock_tree_pre.tcl clock_tree_post.tcl config.mk)
-GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/config.mk
-ROUTE_INPUTS = $(FLOW_DIR)/config.mk
-FINAL_INPUTS = $(FLOW_DIR)/config.mk
+SYNTH_INPUTS = $(NETLIST) $(FLOW_SDC) $(FLOW_CONSTRAINTS) $(FLOW_SETTINGS_FILES)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/,floorplan.tcl scan.tcl pdn.tcl pins_bus.tcl pin_order.tcl bus.tcl rows.tcl layer_rc.tcl) \
+	$(FLOW_SETTINGS_FILES)
+PLACE_INPUTS = $(addprefix $(FLOW_DIR)/,post_global_place.tcl bus_column.tcl rows.tcl scan.tcl layer_rc.tcl) $(FLOW_SETTINGS_FILES)
+DETAIL_PLACE_INPUTS = $(FLOW_DIR)/release_fences.tcl $(FLOW_SETTINGS_FILES)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/,clock_tree_pre.tcl clock_tree_post.tcl) $(FLOW_SETTINGS_FILES)
+GLOBAL_ROUTE_INPUTS = $(FLOW_SETTINGS_FILES)
+ROUTE_INPUTS = $(FLOW_SETTINGS_FILES)
+FINAL_INPUTS = $(FLOW_SETTINGS_FILES)
 VIEWS_INPUTS = $(FLOW_DIR)/final_views.tcl
 FINAL = $(FLOW_BUILD)/final
 
