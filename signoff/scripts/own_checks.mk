@@ -47,6 +47,21 @@ OWN_CHECKS = extract_spef \
 	trunk_layers vt_util scan_chains scan_shift xprop \
 	$(foreach clock,$(OWN_CLOCK_PORTS),$(foreach corner,$(OWN_CORNERS),clock_levels_$(clock)_$(corner)))
 
+# Mean arrival of the main clock against the released layout's, for a grade whose chip
+# keeps its clock tree. It runs only at the corners named in OWN_ARRIVAL_CORNERS, and a
+# check without its references or tolerance fails. The references must come from the same
+# extraction as OWN_SPEF, because the mean shifts with the parasitics.
+OWN_ARRIVAL_CORNERS ?=
+OWN_ARRIVAL_PORTS ?= req_* rsp_* bank_*
+OWN_ARRIVAL_TOLERANCE_PS ?=
+OWN_ARRIVAL_MEAN_PS_slow ?=
+OWN_ARRIVAL_MEAN_PS_fast ?=
+OWN_ARRIVAL_PORT_MEAN_PS_slow ?=
+OWN_ARRIVAL_PORT_MEAN_PS_fast ?=
+ifneq ($(strip $(OWN_ARRIVAL_CORNERS)),)
+OWN_CHECKS += $(OWN_ARRIVAL_CORNERS:%=clock_arrival_%)
+endif
+
 .PHONY: own-checks check-own-selftest own-always
 own-always:
 
@@ -112,6 +127,20 @@ $(OWN_DIR)/clock_skew_$(1).status: $(OWN_DIR)/extract_spef.status own-always
 endef
 $(foreach corner,$(OWN_CORNERS),$(eval $(call own_skew_rule,$(corner))))
 
+# Mean arrival of the main clock, at each corner
+# own_arrival_env: corner
+own_arrival_env = $(call own_clock_env,$(1),func) CHECK_PORTS="$(OWN_ARRIVAL_PORTS)" \
+	CHECK_REFERENCE_PS=$(OWN_ARRIVAL_MEAN_PS_$(1)) CHECK_PORT_REFERENCE_PS=$(OWN_ARRIVAL_PORT_MEAN_PS_$(1)) \
+	CHECK_TOLERANCE_PS=$(OWN_ARRIVAL_TOLERANCE_PS)
+
+define own_arrival_rule
+$(OWN_DIR)/clock_arrival_$(1).status: $(OWN_DIR)/extract_spef.status own-always
+	$$(call own_run,clock_arrival_$(1),$(call own_arrival_env,$(1)) \
+		CHECK_REPORT=$(OWN_DIR)/clock_arrival_$(1).rpt \
+		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_arrival.tcl)
+endef
+$(foreach corner,$(OWN_CORNERS),$(eval $(call own_arrival_rule,$(corner))))
+
 # Trunk layers, the hand-off report
 $(OWN_DIR)/trunk_layers.status: own-always
 	$(call own_run,trunk_layers,$(PYTHON) -B $(OWN_SCRIPTS)/trunk_layers.py --def $(OWN_DEF) \
@@ -166,6 +195,13 @@ OWN_CASES = tests/cases
 OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef skew_weak_buffer trunk_on_m3 trunk_truncated \
 	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die \
 	levels_missing_spef breakdown_truncated
+
+# The arrival case needs the slow references, so it joins the list only when
+# OWN_ARRIVAL_SELFTEST is set.
+OWN_ARRIVAL_SELFTEST ?=
+ifneq ($(strip $(OWN_ARRIVAL_SELFTEST)),)
+OWN_SELFTEST_CASES += arrival_loaded_root
+endif
 
 # own_expect_failure: case, FAIL line pattern, command
 define own_expect_failure
@@ -222,6 +258,14 @@ $(OWN_SELFTEST)/skew_weak_buffer.status: $(OWN_SELFTEST)/weak_clock.status own-a
 		$(call own_weak_clock,$(call own_clock_env,slow,func) CHECK_DEF=$(OWN_SELFTEST)/weak_clock.def \
 		CHECK_SPEF=$(OWN_SELFTEST)/weak_clock.spef CHECK_REPORT=$(OWN_SELFTEST)/skew_weak_buffer.rpt \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_skew.tcl))
+
+# 20 fF more on the clock port's net, which delays every register alike
+$(OWN_SELFTEST)/arrival_loaded_root.status: $(OWN_DIR)/extract_spef.status own-always
+	$(call own_expect_failure,arrival_loaded_root,FAIL clock_arrival: mean arrival of $(OWN_CLOCK) at the registers, \
+		$(PYTHON) -B $(OWN_SCRIPTS)/load_spef_net.py --spef $(OWN_SPEF_slow) --net $(OWN_CLOCK) --add-ff 20 \
+		--output $(@D)/arrival_loaded_root.spef && \
+		$(call own_arrival_env,slow) CHECK_SPEF=$(@D)/arrival_loaded_root.spef \
+		CHECK_REPORT=$(@D)/arrival_loaded_root.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_arrival.tcl)
 
 $(OWN_SELFTEST)/trunk_on_m3.status: own-always
 	$(call own_expect_failure,trunk_on_m3,FAIL trunk_layers: .* under 95%, \
