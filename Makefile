@@ -68,6 +68,8 @@ VIEW_ODB ?= $(RESULTS)/6_final.odb
 FAST_LIBS := $(subst _SS_,_FF_,$(filter-out %fakeram7_2048x39.lib %fakeram7_256x256.lib,$(SLOW_LIBS))) \
 	$(foreach macro,$(SYN_MACROS),$(LIB_DIR)/$(macro).lib)
 HANDOFF_MODES := func shift
+# The constraints that the views are resolved from: the block's, or a grade's
+HANDOFF_CONSTRAINTS ?= constraints/giglio_llc
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,giglio_llc.gds giglio_llc.def giglio_llc.v \
 	giglio_llc.slow.spef giglio_llc.fast.spef \
 	$(foreach mode,$(HANDOFF_MODES),giglio_llc_$(mode).sdc giglio_llc_$(mode)_fast.sdc) \
@@ -103,30 +105,30 @@ $(HANDOFF)/giglio_llc.fast.spef: $(HANDOFF)/giglio_llc.slow.spef
 define handoff_sdc
 	@mkdir -p $(@D)
 	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(VIEW_FINAL)/giglio_llc.def \
-		HANDOFF_SPEF=$(HANDOFF)/giglio_llc.$(2).spef HANDOFF_SDC=constraints/giglio_llc_$(1).sdc \
+		HANDOFF_SPEF=$(HANDOFF)/giglio_llc.$(2).spef HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)_$(1).sdc \
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@ \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$(1)_$(2).log 2>&1 \
 		|| { grep -E '^FAIL' $(HANDOFF)/sdc_$(1)_$(2).log || tail -n 20 $(HANDOFF)/sdc_$(1)_$(2).log; exit 1; }
 endef
 HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(VIEW_FINAL)/giglio_llc.def
 
-$(HANDOFF)/giglio_llc_%_fast.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.fast.spef
+$(HANDOFF)/giglio_llc_%_fast.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.fast.spef
 	$(call handoff_sdc,$*,fast,$(FAST_LIBS))
 
-$(HANDOFF)/giglio_llc_%.sdc: constraints/giglio_llc_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.slow.spef
+$(HANDOFF)/giglio_llc_%.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.slow.spef
 	$(call handoff_sdc,$*,slow,$(SLOW_LIBS))
 
 $(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef &: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.slow.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.slow.spef \
-		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
+		VIEW_SDC=$(HANDOFF_CONSTRAINTS)_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_slow.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_slow.log; exit 1; }
 
 $(HANDOFF)/giglio_llc_fast.lib: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.fast.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
 	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.fast.spef \
-		VIEW_SDC=constraints/giglio_llc_func.sdc VIEW_DIR=$(HANDOFF) \
+		VIEW_SDC=$(HANDOFF_CONSTRAINTS)_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_fast.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_fast.log; exit 1; }
 
@@ -257,11 +259,37 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_THREADS := 4
-.PHONY: signoff-release signoff-ecos
+.PHONY: signoff-release signoff-ecos signoff-main released-layouts released-layouts-selftest
 signoff: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
-	$(MAKE) -j2 signoff-release signoff-ecos
+	$(MAKE) released-layouts
+	$(MAKE) grade-handoff
+	$(MAKE) -j2 signoff-main signoff-ecos
+
+# Release 1.0 and then the 1.0 GHz grade, beside the two ECOs
+signoff-main:
+	$(MAKE) -j1 signoff-release
+	$(MAKE) -j1 grade-signoff
+
+# The three released layouts must come out byte for byte as in their release runs.
+RELEASED_SUMS := runs/released_layouts.sha256
+released-layouts:
+	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
+	$(MAKE) --no-print-directory released-layouts-selftest
+
+# Bad input: the sums with one digit of the release 1.2 DEF's changed must fail.
+released-layouts-selftest:
+	@mkdir -p build/released
+	@grep -v '^#' $(RELEASED_SUMS) | sed '/eco2.flow.final.giglio_llc.def/ s/^\(.\)/\1\1/; /eco2.flow.final.giglio_llc.def/ s/^\(.\{64\}\)./\1/' \
+		> build/released/bad.sha256
+	@if sha256sum --check --strict --quiet build/released/bad.sha256 > build/released/bad.log 2>&1; then \
+		echo "bad   released_changed_digit: passed on its bad input"; exit 1; \
+	elif grep -q 'eco2/flow/final/giglio_llc.def: FAILED' build/released/bad.log; then \
+		echo "ok    released_changed_digit: $$(grep -m1 FAILED build/released/bad.log)"; \
+	else \
+		echo "bad   released_changed_digit: failed otherwise"; cat build/released/bad.log; exit 1; \
+	fi
 
 signoff-release:
 	signoff run $(CONFIG) -j $(RELEASE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -274,7 +302,7 @@ signoff-ecos:
 	$(MAKE) -j1 eco2-signoff
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -302,6 +330,11 @@ ci-eco: eco-sources
 # ECO 2: the patched copy's description and testbench
 ci-eco2: eco2-sources
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out build/ci/eco2 -j $(THREADS)
+
+# The 1.0 GHz grade: its locked limits and its copy's description. It has no bench of
+# its own, since its function is release 1.2's.
+ci-1ghz: grade-sources
+	signoff run $(GRADE_CONFIG) --only lock,design --out build/ci/1ghz -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 

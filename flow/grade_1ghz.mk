@@ -63,8 +63,65 @@ grade-layout: $(GRADE_DIR)/syn/giglio_llc.v
 # The project's own checks on the grade's layout
 GRADE_OWN = OWN_DIR=$(GRADE_DIR)/own_checks OWN_DEF=$(GRADE_FINAL)/giglio_llc.def OWN_NETLIST=$(GRADE_FINAL)/giglio_llc.v \
 	OWN_SIM_MODELS="$(wildcard $(GRADE_DIR)/tb/models/*.v)" OWN_SDC_func=$(GRADE_SDC_func) OWN_SDC_shift=$(GRADE_SDC_shift) \
-	OWN_FLOORPLAN_DEF=$(GRADE_FLOW)/giglio_llc_floorplan.def
+	OWN_FLOORPLAN_DEF=$(GRADE_FLOW)/giglio_llc_floorplan.def $(GRADE_ARRIVAL)
+
+# Mean clk arrival against release 1.2's, whose chip tree the grade keeps
+# The references are release 1.2's final layout measured by the same check on the same
+# extraction: at every clk register, and at the registers behind the mesh and bank ports.
+GRADE_ARRIVAL = OWN_ARRIVAL_CORNERS="slow fast" OWN_ARRIVAL_TOLERANCE_PS=10 \
+	OWN_ARRIVAL_MEAN_PS_slow=281.0 OWN_ARRIVAL_PORT_MEAN_PS_slow=275.0 \
+	OWN_ARRIVAL_MEAN_PS_fast=167.3 OWN_ARRIVAL_PORT_MEAN_PS_fast=164.7
 
 .PHONY: grade-own-checks
-grade-own-checks: $(GRADE_FINAL)/giglio_llc.gds
+grade-own-checks: grade-layout
 	$(GRADE_MAKE) $(GRADE_OWN) own-checks
+
+# Hand-off views of the grade, made by the block's rules from the grade's layout and
+# constraints, and their agreement with the grade's sign-off, run after grade-signoff
+GRADE_VIEWS = HANDOFF=$(GRADE_DIR)/handoff VIEW_FINAL=$(GRADE_FINAL) VIEW_ODB=$(GRADE_RESULTS)/6_final.odb \
+	HANDOFF_CONSTRAINTS=constraints/giglio_llc_1ghz SIGNOFF_REPORT=build/signoff/giglio_llc_1ghz/report.json $(GRADE_OWN)
+
+.PHONY: grade-handoff grade-handoff-agreement grade-handoff-agreement-selftest grade-own-selftest grade-signoff
+
+grade-handoff: grade-layout
+	$(GRADE_MAKE) $(GRADE_VIEWS) handoff
+
+grade-handoff-agreement: grade-handoff
+	$(GRADE_MAKE) $(GRADE_VIEWS) handoff-agreement
+
+grade-handoff-agreement-selftest: grade-handoff
+	$(GRADE_MAKE) $(GRADE_VIEWS) handoff-agreement-selftest
+
+# The own checks' bad inputs, on the grade's layout, with the arrival check's own case
+grade-own-selftest: grade-layout
+	$(GRADE_MAKE) $(GRADE_OWN) OWN_ARRIVAL_SELFTEST=1 check-own-selftest
+
+# Sign-off of the grade, then the project's own checks and their bad inputs
+# It runs beside the ECOs' sign-off, so it takes four threads as release 1.0's does.
+GRADE_SIGNOFF_THREADS := 4
+grade-signoff: grade-handoff
+	signoff run $(GRADE_CONFIG) -j $(GRADE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory grade-own-checks
+	$(MAKE) --no-print-directory grade-own-selftest
+
+# Worst setup slack by path class at the slow corner, for the run record: the grade at
+# global placement (ideal clocks), after the tree and routed, and release 1.2's final
+# layout at 1.111 ns, each with the own checks' extraction where routed
+GRADE_CLASSES = $(GRADE_DIR)/classes
+.PHONY: grade-classes
+# classes_run: name, database or DEF setting, SDC, SPEF, propagated
+define classes_run
+	@mkdir -p $(GRADE_CLASSES)
+	$(2) CLASS_LEFS="$(SYN_LEFS)" CLASS_LIBS="$(SLOW_LIBS)" CLASS_SDC=$(3) CLASS_SPEF=$(4) CLASS_PROPAGATED=$(5) \
+		PLATFORM_DIR=$(PLATFORM_DIR) CLASS_REPORT=$(GRADE_CLASSES)/$(1).rpt \
+		$(OPENROAD_EXE) -no_init -threads $(THREADS) -exit flow/timing_classes.tcl > $(GRADE_CLASSES)/$(1).log 2>&1 \
+		|| { tail -n 5 $(GRADE_CLASSES)/$(1).log; exit 1; }
+endef
+
+grade-classes: grade-own-checks
+	$(call classes_run,grade_placed,CLASS_DB=$(GRADE_RESULTS)/3_3_place_gp.odb,$(GRADE_SDC_func),,0)
+	$(call classes_run,grade_cts,CLASS_DB=$(GRADE_RESULTS)/4_cts.odb,$(GRADE_SDC_func),,1)
+	$(call classes_run,grade_routed,CLASS_DEF=$(GRADE_FINAL)/giglio_llc.def,$(GRADE_SDC_func),$(GRADE_DIR)/own_checks/giglio_llc.spef,1)
+	$(call classes_run,release_1_2_routed,CLASS_DEF=$(ECO2_FINAL)/giglio_llc.def,constraints/giglio_llc_func.sdc,$(ECO2_DIR)/own_checks/giglio_llc.spef,1)
+	@for run in grade_placed grade_cts grade_routed release_1_2_routed; do echo "== $$run"; \
+		sed -n '/^class /,/^$$/p' $(GRADE_CLASSES)/$$run.rpt; done
