@@ -9,12 +9,14 @@ that they could show with a failing case. Rows 1 to 13 are that review's finding
 the plan was fixed for each. Rows 14 to 18 are cases found later by a
 second reading of the plan and the requirements, in which nothing was run. Rows 19 to 23
 concern release 1.2 (ECO 2), which adds the partition to ``ERR_LOG`` in metal only on the
-release 1.1 layout.
+release 1.1 layout. Rows 24 to 28 concern release 1.3, the 1.0 GHz grade, a new layout of
+release 1.2's function on the same outline.
 
 Every fix below is part of the Giglio-LLC specification. A test named in the last column
 is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record in ``runs/``
 that checks a layout finding. A check named with ``giglio_llc_eco2`` is a check of the
-sign-off command under that configuration.
+sign-off command under that configuration, and ``clock_arrival`` and ``vt_util`` are the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +247,58 @@ sign-off command under that configuration.
      - These cases are added to the parity run and checked against the reference
        model, which carries the partition.
      - ``parity`` on the patched copy, failing on the release 1.1 RTL
+   * - 24
+     - Synthesis builds each path just fast enough for its clock. At 1.0 ns it upsizes
+       and restructures, while the core is fixed at about 99,000 um2 and release 1.0
+       starts at 53.7%, so about 300 um2 more cells (4% of the synthesized area) would
+       take the starting utilization past its 53% target.
+     - serious
+     - Synthesis holds the grade's cell area within about 250 um2 of release 1.2's
+       netlist (LVT has the RVT footprint). The rest of the time is won after
+       placement, and the starting utilization is checked on the first 1.0 GHz netlist
+       before any layout run.
+     - ``vt_util`` on the grade's layout
+   * - 25
+     - If the grade passed its values into the block's floorplan, grid, pin and
+       clock-tree scripts, make would rerun every released stage whose inputs changed.
+       One moved buffer or renamed generated cell of release 1.0 and the 80 cells that
+       ECO 1's frozen exceptions name match nothing, so ``giglio_llc_eco1`` fails and
+       releases 1.1 and 1.2 are no longer rebuilt byte for byte.
+     - serious
+     - The released scripts and settings stay as they are. The grade's settings file
+       includes the block's and sets its values after it, and where a released script
+       must take a grade's value, its default keeps the block's output.
+     - ``make signoff`` compares the three released layouts with the checksums of
+       their release runs
+   * - 26
+     - The chip's clock tree is balanced to the block's mean ``clk`` arrival (290.8 ps
+       at SS, 177.1 ps at FF in the integration notes). A new tree bounded only by
+       350 ps that comes 20 ps earlier at FF makes every ``rsp_*``, ``req_credit`` and
+       ``bank_*`` output reach the neighbours 20 ps earlier against a minimum delay of
+       0, and one 20 ps later at SS takes 20 ps of the neighbours' 400 ps.
+     - serious
+     - The grade's mean ``clk`` arrival stays within 10 ps of release 1.2's at SS and
+       FF, so the chip's tree needs no change.
+     - ``clock_arrival`` on the grade's final layout, with the figures in the
+       integration notes
+   * - 27
+     - The likeliest RTL lever is the V1 cone, which takes a same-set lookup's V2
+       result by forwarding. Moving the owner counts to RC or splitting the quota
+       compare changes what the forwarding must correct, and a wrong victim on
+       back-to-back misses, age steps or pending fills to one set would pass a
+       testbench that cannot gain a case for the new bypass.
+     - serious
+     - An RTL change for timing goes first into the pipeline's Murphi model, the
+       specification and this table. Each new bypass gets directed cases in a bench
+       patch of the grade's own, run beside the unchanged locked testbench.
+     - the Murphi model run and the grade's bench patch, each failing on a copy
+       without the new bypass
+   * - 28
+     - The hand-off named one Liberty model "at 1.0 GHz" and no trunk-layer report,
+       though the grade has a new tree and its own trunks. A model written with both
+       corners loaded hides hold, so the chip cannot check the grade's hold at FF.
+     - minor
+     - The grade's hand-off is the block's set built from its own layout, with one
+       Liberty model for each corner, each written in a session of its own, and its
+       own trunk-layer report.
+     - the grade's view agreement runs, at each corner

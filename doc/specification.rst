@@ -1089,6 +1089,89 @@ log as well. On the release 1.1 RTL, whose bits [30:28] always read 0, the run f
 every read that expects a partition other than 0. The cases add 2,835 clocks to the
 parity run, most of them the initialization after the reset.
 
+Release 1.3: the 1.0 GHz grade
+------------------------------
+
+The chip also ships a faster part, with the same slice at 1.0 GHz under the same
+ten-year, always-on grade. Release 1.3 is that grade: a new layout of release 1.2's
+function (the release RTL with ECO 1's and ECO 2's patches) on release 1.0's outline,
+pins and pin order, so the chip's floorplan takes either part. Releases 1.0, 1.1 and
+1.2 stay as they are, and ``make signoff`` checks that their layouts come out byte for
+byte as in their release runs.
+
+Only the main clock and the budgets of the ports on it change:
+
+=============================================  ==========  ==========
+Item                                           Block       1.0 GHz
+=============================================  ==========  ==========
+``clk`` period at SS, 0.63 V, 100 C            1.111 ns    1.000 ns
+mesh input and output delay (40%)              445 ps      400 ps
+data-bank input and output delay (35%)         390 ps      350 ps
+=============================================  ==========  ==========
+
+The bus clock and its ports, scan shift, the grade's derates and slews, the skew and
+insertion limits, the SLVT ceiling and the starting utilization stay as the block's.
+The grade has its own settings file, which includes the block's and sets the grade's
+values after it, and one SDC for each mode beside the block's. The released scripts are
+not edited, because one moved buffer of release 1.0 would break the 80 cell names in
+ECO 1's frozen exceptions.
+
+Budget
+~~~~~~
+
+Each stage now has 1,000 - 33 - 160 - 35 = about 770 ps of logic and wire at SS with
+RVT flops, 110 ps less than the block, and RAM to RC about 640 ps. Release 1.0 closed
+with 61.6 ps of setup slack, so about 50 ps had to be won on the worst paths, and most
+paths needed none. The core is fixed, so the grade's netlist may not grow: synthesis at
+1.0 ns gave 7,736.5 um2 of cells against 7,718.7 for release 1.2 (+18 um2, within the
+250 um2 allowed), and the first floorplan started at 53.0% by the flow's count (53.7%
+by the project's check, the same as release 1.2's).
+
+The levers were planned in this order: LVT flops and logic on the top cones, SLVT on
+logic by slack (at most 20% of cells), placement, and the RTL last. The flow's timing
+repair after the clock tree sizes cells across all three flavors and never makes a
+flop SLVT, and that alone closed the grade, so neither placement nor the RTL changed.
+The run record "The 1.0 GHz grade" gives the slack of each path class at each step.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 laid its spares on the routed layout, so its spare flops had to stand beside
+leaf buffers, and 28 of its 82 pairs hung on ``bus_clk``. In the grade the clusters are
+laid right after global placement, before the scan chains, the detailed placement and
+the clock tree. The cluster mix and the 40 um pitch are release 1.1's, and the flops now
+stand in their clusters on ``clk``, so the tree builder drives them like any register,
+and the chains take them in. No spare flop is on ``bus_clk`` or behind a clock gate.
+
+==================  ==============================  ========  =================
+Region              Extent (um)                     Clusters  Spare flops, clk
+==================  ==============================  ========  =================
+north band          2.2 to 388.3 x 181.4 to 258.7   20        40
+south band          2.2 to 388.3 x 2.2 to 13.5      10        20
+west strip          2.2 to 10.5 x 13.5 to 181.4     5         10
+way channels 0-5    8 um wide, 13.5 to 181.4        5 each    10 each
+bus column          164.9 to 172.7 x 13.5 to 181.4  5         10
+monitor channel     327.1 to 345.0 x 96.1 to 181.4  3         6
+east strip          380.4 to 388.3 x 96.1 to 181.4  3         6
+below the monitor   327.1 to 388.3 x 13.5 to 96.1   6         12
+total                                               82        164
+==================  ==============================  ========  =================
+
+Every standard-cell site lies within 38.5 um (Manhattan) of a cluster's centre, where its
+gates and flops stand (placed before legalizing), against 219 um from a spare flop in
+release 1.1.
+
+Clock tree
+~~~~~~~~~~
+
+The chip's tree is balanced to the block's mean ``clk`` arrival at its registers, so the
+grade's must stay within 10 ps of release 1.2's at SS and at FF, and the chip's tree
+needs no change. The 164 spare flops added a level to the tree that the builder chose
+for the block: the mean came 12 ps later than release 1.2's at the tree step. Leaf
+clusters of at most 50 um bring the tree back to ten levels, and the mean to 1.7 ps of
+release 1.2's. The project's ``clock_arrival`` check compares the grade with release
+1.2, both measured by the same script on the same extraction.
+
 Targets
 -------
 
