@@ -13,9 +13,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/grade_post_global_place.tcl
 
 # Clock tree
 # The chip's tree is balanced to the block's mean clk arrival, so the grade's must stay
-# within 10 ps of release 1.2's. With the 164 spare flops on clk, the builder's own
-# clusters took the tree to eleven levels and the mean 12 ps later than the block's at
-# the tree step. Leaf clusters of at most 50 um keep it to ten levels, 1.7 ps from the
-# block's. At 60 um the tree had eleven levels again.
+# within 10 ps of release 1.2's. With the 164 spare flops on clk, the builder's tree came
+# 12 ps later than release 1.2's at the tree step, and 14.5 ps later than the same netlist
+# without spares. Leaf clusters of at most 50 um bring it to 1.7 ps of release 1.2's.
 export CTS_ARGS = -max_skew 70 -sink_clustering_max_diameter 50 \
 	-buf_list {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L

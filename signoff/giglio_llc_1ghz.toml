@@ -52,5 +52,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
 
+# the block's workload, with the bench's clock at the grade's period
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.0"
