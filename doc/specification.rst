@@ -1166,10 +1166,10 @@ Clock tree
 
 The chip's tree is balanced to the block's mean ``clk`` arrival at its registers, so the
 grade's must stay within 10 ps of release 1.2's at SS and at FF, and the chip's tree
-needs no change. The 164 spare flops added a level to the tree that the builder chose
-for the block: the mean came 12 ps later than release 1.2's at the tree step. Leaf
-clusters of at most 50 um bring the tree back to ten levels, and the mean to 1.7 ps of
-release 1.2's. The project's ``clock_arrival`` check compares the grade with release
+needs no change. With the 164 spare flops on ``clk`` the builder's tree came 12 ps later
+than release 1.2's at the tree step, and 14.5 ps later than the same netlist without
+spares. Leaf clusters of at most 50 um bring the mean to 1.7 ps of release 1.2's (run
+record "The 1.0 GHz grade" gives the trials). The project's ``clock_arrival`` check compares the grade with release
 1.2, both measured by the same script on the same extraction.
 
 Targets

@@ -125,3 +125,12 @@ grade-classes: grade-own-checks
 	$(call classes_run,release_1_2_routed,CLASS_DEF=$(ECO2_FINAL)/giglio_llc.def,constraints/giglio_llc_func.sdc,$(ECO2_DIR)/own_checks/giglio_llc.spef,1)
 	@for run in grade_placed grade_cts grade_routed release_1_2_routed; do echo "== $$run"; \
 		sed -n '/^class /,/^$$/p' $(GRADE_CLASSES)/$$run.rpt; done
+
+# Farthest standard-cell site from a spare flop on the grade's final layout; release
+# 1.0's layout, which has no spares, is its bad input.
+.PHONY: grade-spare-reach
+grade-spare-reach: grade-layout
+	python3 -B flow/spare_reach.py --def $(GRADE_FINAL)/giglio_llc.def
+	@if python3 -B flow/spare_reach.py --def $(FINAL)/giglio_llc.def > $(GRADE_DIR)/spare_reach_bad.log 2>&1; then \
+		echo "bad   spare_reach_no_spares: passed on its bad input"; exit 1; \
+	else echo "ok    spare_reach_no_spares: $$(tail -n 1 $(GRADE_DIR)/spare_reach_bad.log)"; fi
