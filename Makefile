@@ -259,17 +259,22 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_THREADS := 4
-.PHONY: signoff-release signoff-ecos signoff-main released-layouts released-layouts-selftest
+.PHONY: signoff-release signoff-ecos signoff-main signoff-others released-layouts released-layouts-selftest
 signoff: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) released-layouts
 	$(MAKE) grade-handoff
-	$(MAKE) -j2 signoff-main signoff-ecos
+	$(MAKE) -j2 signoff-main signoff-others
 
-# Release 1.0 and then the 1.0 GHz grade, beside the two ECOs
+# Two runs at a time, since each takes up to 20 GB: release 1.0 and then ECO 2 beside
+# ECO 1 and then the 1.0 GHz grade
 signoff-main:
 	$(MAKE) -j1 signoff-release
+	$(MAKE) -j1 eco2-signoff
+
+signoff-others:
+	$(MAKE) -j1 eco-signoff
 	$(MAKE) -j1 grade-signoff
 
 # The three released layouts must come out byte for byte as in their release runs.

@@ -101,8 +101,13 @@ grade-own-selftest: grade-layout
 GRADE_SIGNOFF_THREADS := 4
 grade-signoff: grade-handoff
 	signoff run $(GRADE_CONFIG) -j $(GRADE_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory grade-own-checks
-	$(MAKE) --no-print-directory grade-own-selftest
+	$(MAKE) --no-print-directory grade-own-all
+
+# The own checks and their bad inputs in one call, four at a time, so the layout is
+# extracted once
+.PHONY: grade-own-all
+grade-own-all: grade-layout
+	$(GRADE_MAKE) -j4 $(GRADE_OWN) OWN_ARRIVAL_SELFTEST=1 own-checks check-own-selftest
 
 # Worst setup slack by path class at the slow corner, for the run record: the grade at
 # global placement (ideal clocks), after the tree and routed, and release 1.2's final
