@@ -14,6 +14,21 @@ giglio_llc,setup_slack_ns,0.061608
 giglio_llc,synth_cells,47791
 giglio_llc,timed_endpoints,76807
 giglio_llc,wire_length_um,1.01364e+06
+giglio_llc_1ghz,bench_bank_latency_clk,8
+giglio_llc_1ghz,bench_lookups_per_clk,0.75
+giglio_llc_1ghz,cell_area_um2,11705.7
+giglio_llc_1ghz,core_area_um2,99034.6
+giglio_llc_1ghz,die_area_um2,101829
+giglio_llc_1ghz,excepted_endpoints,4
+giglio_llc_1ghz,exceptions,5
+giglio_llc_1ghz,hold_slack_ns,0.004851
+giglio_llc_1ghz,max_delays_ns,8
+giglio_llc_1ghz,period_ns,1
+giglio_llc_1ghz,power_mw,87.7998
+giglio_llc_1ghz,setup_slack_ns,0.047464
+giglio_llc_1ghz,synth_cells,47802
+giglio_llc_1ghz,timed_endpoints,77574
+giglio_llc_1ghz,wire_length_um,1.03422e+06
 giglio_llc_eco1,bench_bank_latency_clk,8
 giglio_llc_eco1,bench_lookups_per_clk,0.75
 giglio_llc_eco1,cell_area_um2,11609.4
