@@ -257,6 +257,54 @@ run (run record "ECO 2 in metal only: mapping and first layouts"). For the chip:
 - Power: 82.3 mW at the typical corner on the same workload run (82.3 mW in release
   1.1), leakage 1.7 mW, and the block's static drop 5.9 mV (0.84%).
 
+
+Release 1.3 (the 1.0 GHz grade)
+-------------------------------
+
+Release 1.3 is the same slice as a faster part: release 1.2's function laid out anew
+for ``clk`` at 1.000 ns on the same outline ("Giglio-LLC specification", Release 1.3).
+Its views come from its own layout and keep the block's names; ``make grade-handoff``
+writes them to ``build/1ghz/handoff/``. Use them, not the block's, for a chip that takes
+the 1.0 GHz part: the GDS, LEF abstract, scan-inserted netlist, ``giglio_llc_slow.lib``
+and ``giglio_llc_fast.lib`` (each written in a session with only its corner loaded),
+SPEF, the hand-off SDC of each mode at each corner and the trunk-layer report. Every
+figure below comes from the grade's sign-off of record (run record "The 1.0 GHz grade").
+For the chip:
+
+- Outline, pins, pin order, layers and supplies are the block's. The sign-off
+  command's frozen check held pins, pin order and outline against release 1.2's layout,
+  and ``giglio_llc.pins`` is the block's file, so the chip's floorplan takes either part.
+- Port budgets at 1.0 GHz, counted from the mean clock arrival as before:
+
+  ========================  ==================  ============  ==========================
+  Interface                 Ports               Clock         Outside may use
+  ========================  ==================  ============  ==========================
+  mesh request, response    ``req_*``,          ``clk``       400 ps of 1,000 ps
+                            ``rsp_*``
+  data bank                 ``bank_*``          ``clk``       350 ps of 1,000 ps
+  I/O bus                   ``bus_*``           ``bus_clk``   625 ps of 1,250 ps
+  scan, functional mode     ``scan_in``,        own chain's   40% of the period
+                            ``scan_out``        clock
+  ========================  ==================  ============  ==========================
+
+- Clocks: the mean ``clk`` arrival at the registers is 294.4 ps at SS and 180.7 ps at
+  FF by the sign-off command (release 1.2: 291.0 and 177.3), within 3.4 ps of the
+  block's at both corners, so the chip's tree needs no change. The project's
+  ``clock_arrival`` check, on its own extraction, gives 2.7 ps at every register and
+  5.2 ps (SS) and 6.8 ps (FF) at the port registers against release 1.2 measured the
+  same way. ``bus_clk`` reaches its registers at 166.5 ps (SS) and 106.5 ps (FF).
+  Skew over the ``clk`` sinks is 43.1 ps at SS and 23.2 ps at FF, the insertion delay
+  329.3 ps and 199.8 ps, and 99.4% of the trunks lie on M6 and M7.
+- Timing: setup slack +47.5 ps at SS and hold +4.9 ps at FF. The tightest hold is on
+  the ``scan_in`` inputs, so a chip that drives them from its own scan logic should
+  keep at least the block's minimum delay of 0 there.
+- Scan: 16 chains of 14,558 flops, 164 of them spare flops that stand in the spare
+  clusters on ``clk``; the longest chain holds 958 flops. The chain order differs from
+  the block's, so test patterns are made for the grade's own netlist.
+- Power: 87.8 mW at the typical corner on the block's workload with ``clk`` at 1.0 ns
+  (the block: 82.3 mW at 1.111 ns), leakage 1.75 mW, and the block's own static drop
+  7.6 mV (1.08%), so the chip's grid has 0.92% of the 2% left down to the M9 straps.
+
 What was not checked
 --------------------
 

@@ -139,3 +139,8 @@ grade-spare-reach: grade-layout
 	@if python3 -B flow/spare_reach.py --def $(FINAL)/giglio_llc.def > $(GRADE_DIR)/spare_reach_bad.log 2>&1; then \
 		echo "bad   spare_reach_no_spares: passed on its bad input"; exit 1; \
 	else echo "ok    spare_reach_no_spares: $$(tail -n 1 $(GRADE_DIR)/spare_reach_bad.log)"; fi
+
+# Picture of the grade's routed layout, for the README
+.PHONY: grade-picture
+grade-picture: grade-layout
+	$(GRADE_MAKE) $(GRADE_FLOW)/pictures/routed.png
