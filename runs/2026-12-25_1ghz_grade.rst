@@ -132,7 +132,7 @@ Sign-off of record
 ------------------
 
 ``signoff run signoff/giglio_llc_1ghz.toml -j 4 --record`` on that layout (working
-build, 10:16 to 11:24) gave **SIGNOFF PASS**, 29 checks passed, with antenna, rebuilt,
+build at ``ea75719``, 10:16 to 11:24) gave **SIGNOFF PASS**, 29 checks passed, with antenna, rebuilt,
 levels, faults and record not applicable (the last because the grade had no row yet;
 the run wrote it)::
 

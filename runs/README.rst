@@ -46,11 +46,11 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 05:29  bd6a8fb ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_2
 12-24 23:55  29cf7f4 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-25 08:45  1.0 GHz copy, 1.0 ns    synthesis    +1      0        --     --        --   7,737    1ghz_grade
-12-25 08:46  0b3e2c2 grade, run 1    global pl.   +20.5   0        --     --        --   --       1ghz_grade
-12-25 08:50  0b3e2c2 grade, run 1    routed       +42.2   0        +8.0   0         --   --       1ghz_grade
-12-25 09:27  4b2be60 grade, 50 um    routed       +36.8   0        +7.4   0         --   --       1ghz_grade
-12-25 09:28  4b2be60 grade, 3 checks sign-off     +47.5   0        +4.9   --        --   --       1ghz_grade
-12-25 10:16  015ed42 grade, record   sign-off     +47.5   0        +4.9   0         0    11,706   1ghz_grade
+12-25 08:46  grade run 1, work       global pl.   +20.5   0        --     --        --   --       1ghz_grade
+12-25 08:50  grade run 1, work       routed       +42.2   0        +8.0   0         --   --       1ghz_grade
+12-25 09:28  grade run 2, 50 um      routed       +36.8   0        +7.4   0         --   --       1ghz_grade
+12-25 09:29  grade run 2, 3 checks   sign-off     +47.5   0        +4.9   --        --   --       1ghz_grade
+12-25 10:16  ea75719 grade, record   sign-off     +47.5   0        +4.9   0         0    11,706   1ghz_grade
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
