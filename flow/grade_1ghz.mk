@@ -123,7 +123,9 @@ define classes_run
 		|| { tail -n 5 $(GRADE_CLASSES)/$(1).log; exit 1; }
 endef
 
-grade-classes: grade-own-checks
+# Release 1.2's extraction comes from its own checks (make eco2-own-checks).
+grade-classes: grade-layout
+	$(GRADE_MAKE) $(GRADE_OWN) $(GRADE_DIR)/own_checks/extract_spef.status
 	$(call classes_run,grade_placed,CLASS_DB=$(GRADE_RESULTS)/3_3_place_gp.odb,$(GRADE_SDC_func),,0)
 	$(call classes_run,grade_cts,CLASS_DB=$(GRADE_RESULTS)/4_cts.odb,$(GRADE_SDC_func),,1)
 	$(call classes_run,grade_routed,CLASS_DEF=$(GRADE_FINAL)/giglio_llc.def,$(GRADE_SDC_func),$(GRADE_DIR)/own_checks/giglio_llc.spef,1)

@@ -173,6 +173,23 @@ margin by its own extraction, and the sign-off's extraction leaves 4.9 ps. The f
 added 2,576 hold buffers after the tree and 2,557 at global route (release 1.0: 2,614
 and 2,966).
 
+Hand-off views
+--------------
+
+``make grade-handoff`` wrote the grade's views from its own layout and SDCs, each
+Liberty model in a session of its own, and ``make grade-handoff-agreement`` against the
+record run's report gave 7 passed, 2 failed::
+
+    FAIL model_slow_func: req_valid setup 51.254 ps in the model, 57.189 ps flat, more than 5.0 ps apart
+    FAIL model_slow_func: req_valid hold 70.945 ps in the model, 76.886 ps flat, more than 5.0 ps apart
+
+The same two lines fail ``model_slow_shift``. They are the timing model's pessimism at
+the mesh request inputs that releases 1.0 to 1.2 list too; the grade's shows only at
+``req_valid`` and only at SS, and the fast model agrees. The flat views give the sign-off's
+worst slacks in both modes at both corners, and the LEF abstract matches the layout and
+the pin order. The three bad inputs (late inputs, the fast model at the slow corner, an
+abstract without its M8 and M9 obstructions) fail as they should.
+
 Power
 -----
 
