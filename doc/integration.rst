@@ -296,8 +296,10 @@ For the chip:
   Skew over the ``clk`` sinks is 43.1 ps at SS and 23.2 ps at FF, the insertion delay
   329.3 ps and 199.8 ps, and 99.4% of the trunks lie on M6 and M7.
 - Timing: setup slack +47.5 ps at SS and hold +4.9 ps at FF. The tightest hold is on
-  the ``scan_in`` inputs, so a chip that drives them from its own scan logic should
-  keep at least the block's minimum delay of 0 there.
+  the ``scan_in`` inputs, so a chip that drives them from its own scan logic must keep
+  the block's minimum delay of 0 there. The slow timing model gives ``req_valid`` 5.9 ps
+  less setup and hold slack than the flat views, which is safe for the chip; the fast
+  model and every other port agree within 5 ps.
 - Scan: 16 chains of 14,558 flops, 164 of them spare flops that stand in the spare
   clusters on ``clk``; the longest chain holds 958 flops. The chain order differs from
   the block's, so test patterns are made for the grade's own netlist.
