@@ -51,6 +51,10 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 09:28  grade run 2, 50 um      routed       +36.8   0        +7.4   0         --   --       1ghz_grade
 12-25 09:29  grade run 2, 3 checks   sign-off     +47.5   0        +4.9   --        --   --       1ghz_grade
 12-25 10:16  ea75719 grade, record   sign-off     +47.5   0        +4.9   0         0    11,706   1ghz_grade
+12-25 11:34  015ed42, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_3
+12-25 11:34  015ed42 ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_3
+12-25 11:34  015ed42 ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_3
+12-25 11:34  015ed42 grade, fresh     sign-off     +47.5   0        +4.9   0         0    11,706   release_1_3
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
