@@ -393,3 +393,41 @@ set in the cycle before or when a full fill buffer takes its slot. The pipeline 
 one tag operation per cycle: a lookup, or a write (a fill, or a state write of a
 ``WR`` or ``INV`` hit). A sustained stream with one fill per three lookups reaches
 about 0.75 lookups per cycle.
+
+The 2 MB derivative
+-------------------
+
+The 2 MB derivative (``giglio_llc_2m``, release 1.4) has the same ports, links, flits,
+bank commands and timing as the block, and every rule above holds with 12 ways read as
+16. A response's way field and ``bank_way`` already carry 4 bits, so they name ways 0 to
+15. What differs is listed here.
+
+After initialization every set is invalid in all 16 ways and every partition's quota is
+16. A tag word with a parity error in any of the 16 ways of the set makes the request an
+error. A miss that ages the set writes all 16 ways.
+
+Each shadow entry has 16 slots. A slot holds a 10-bit partial tag (tag bits [9:0]) and a
+recency from 0 (newest) to 15, and a taken sample that finds no match with all slots
+valid replaces the slot at recency 15. Two tags that agree in bits [9:0] are the same
+partial tag, so a sample of one after the other counts a hit. The epoch end copies the
+128 hit counters, and the allocator's balance starts at 16 - F, with k from 1 to the
+balance. A run takes at most about 2,250 cycles, so it still ends before the next epoch.
+
+Four registers are laid out for 16 ways. The others keep the block's layout.
+
+=============  ===========  ======  ==========================================================
+Address        Name         Access  Content at 16 ways
+=============  ===========  ======  ==========================================================
+0x07           ERR_LOG      RW      bit 31 valid, bits [30:28] the partition ID, bits [27:12]
+                                    the ways whose tag words failed parity (way w at bit
+                                    12+w), bits [10:0] the set; bit 11 reads 0
+0x10 + p       FIXED[p]     RW      bit 5 enable, bits [4:0] fixed quota of partition p
+0x18 + p       QUOTA[p]     RO      bits [4:0]: active quota of partition p
+0x80 + 16p+r   HITS[p][r]   RO      bits [15:0]: hit counter (p, r), r from 0 to 15
+=============  ===========  ======  ==========================================================
+
+With the enable at bit 5, a fixed quota of 16 is written as 0x30 and cannot be read as an
+enabled quota of 0. A ``FIXED`` write is refused when its quota is above 16, or when the
+sum of the enabled fixed quotas would exceed 16. The 128 counters fill addresses 0x80 to
+0xFF, so every address there reads a counter. ``ERR_LOG`` logs a parity error in any of
+the 16 ways, and its clear and its order against lookups are the block's.
