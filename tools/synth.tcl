@@ -1,4 +1,4 @@
-# Synthesis of giglio_llc with gatesyn at the slow corner
+# Synthesis of giglio_llc, or of the top in SYN_TOP, with gatesyn at the slow corner
 
 if {[llength $argv] < 4} {
     puts stderr "usage: gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES.."
@@ -6,7 +6,7 @@ if {[llength $argv] < 4} {
 }
 lassign $argv out_dir sdc threads
 set rtl_files [lrange $argv 3 end]
-set top giglio_llc
+set top [expr {[info exists env(SYN_TOP)] ? $env(SYN_TOP) : "giglio_llc"}]
 if {![info exists env(PLATFORM_DIR)]} {
     puts stderr "synth: set PLATFORM_DIR to the ASAP7 platform folder"
     exit 2

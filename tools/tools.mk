@@ -3,7 +3,7 @@
 # Each stage runs again only when the content of its inputs changes. Its stamp file holds
 # their SHA-256 sums and the settings, and is rewritten only when those differ.
 
-SYN_TOP = giglio_llc
+SYN_TOP ?= giglio_llc
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TOOL_THREADS ?= 4
@@ -55,7 +55,7 @@ $(SYN_DIR)/inputs.sha256: content-stamps-always
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
 	rm -rf $(SYN_DIR)/stages $(SYN_DIR)/reports
-	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl $(SYN_DIR) $(SYN_SDC) $(TOOL_THREADS) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYN_TOP=$(SYN_TOP) gatesyn tools/synth.tcl $(SYN_DIR) $(SYN_SDC) $(TOOL_THREADS) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 \
 		|| { tail -n 30 $(SYN_DIR)/synth.log; rm -f $@; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-2]|PROOF-001' $(SYN_DIR)/synth.log || true
 	@cat $(SYN_DIR)/reports/summary.txt
