@@ -1,6 +1,7 @@
 # Parasitics and timing of the final layout, one SPEF for each corner
 
 set final $::env(FINAL_DIR)
+set top [expr {[info exists ::env(FINAL_TOP)] ? $::env(FINAL_TOP) : "giglio_llc"}]
 define_corners slow fast
 foreach corner {slow fast} {
     foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -15,10 +16,10 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 # and each corner reads its own file as sign-off does.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {slow fast} {
-    write_spef $final/giglio_llc.$corner.spef
+    write_spef $final/$top.$corner.spef
 }
 foreach corner {slow fast} {
-    read_spef -corner $corner $final/giglio_llc.$corner.spef
+    read_spef -corner $corner $final/$top.$corner.spef
 }
 
 # Timing with the tree built

@@ -23,6 +23,20 @@ proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
+# Way count and the pair that the bus column stands before, from the settings
+proc setting_or {name default} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set ways [setting_or TAG_WAYS 12]
+set pairs [expr {$ways / 2}]
+set bus_pair [setting_or BUS_COLUMN_PAIR 3]
+if {$ways % 2 != 0 || $bus_pair < 1 || $bus_pair >= $pairs} {
+    utl::error FLW 970 "TAG_WAYS $ways and BUS_COLUMN_PAIR $bus_pair do not give facing pairs with the bus column between two of them."
+}
+
 # Macros by query
 set tag_macros {}
 set monitor_macro {}
@@ -38,10 +52,10 @@ foreach inst [$block getInsts] {
     }
 }
 set tag_macros [lsort -integer -index 0 $tag_macros]
-if {[llength $tag_macros] != 12 || [llength $monitor_macro] != 1} {
-    utl::error FLW 902 "Expected 12 tag macros and 1 monitor macro, found [llength $tag_macros] and [llength $monitor_macro]."
+if {[llength $tag_macros] != $ways || [llength $monitor_macro] != 1} {
+    utl::error FLW 902 "Expected $ways tag macros and 1 monitor macro, found [llength $tag_macros] and [llength $monitor_macro]."
 }
-for {set way 0} {$way < 12} {incr way} {
+for {set way 0} {$way < $ways} {incr way} {
     if {[lindex $tag_macros $way 0] != $way} {
         utl::error FLW 903 "Tag macro of way $way is missing."
     }
@@ -58,7 +72,7 @@ set way_channel 10.0
 set bus_column 10.0
 set monitor_channel 20.0
 set south_band 12.0
-set row_span [expr {12 * $tag_width + 6 * $way_channel + $bus_column + $monitor_channel + $monitor_width}]
+set row_span [expr {$ways * $tag_width + $pairs * $way_channel + $bus_column + $monitor_channel + $monitor_width}]
 
 # Areas
 set cell_area 0.0
@@ -153,43 +167,75 @@ foreach inst [$block getInsts] {
 
 # Macro row
 # The pairs face each other across their channel (S on the west, FS on the east), so
-# the read data comes out at the top, toward the north band. The bus column splits
-# the row in the middle, and the monitor closes it at the east end.
+# the read data comes out at the top, toward the north band. The bus column stands
+# between two pairs, and the monitor closes the row at the east end.
 # Each macro's M4 pins sit on M4 tracks: its origin is 0.032 um past a track step.
-set x [expr {$margin + ($core_width - $row_span) / 2.0}]
 set row_bottom [expr {$margin + $south_band}]
 set row_bottom [expr {floor($row_bottom / 0.048) * 0.048 + 0.032}]
-set columns {}
-for {set pair 0} {$pair < 6} {incr pair} {
-    if {$pair == 3} {
-        lappend columns [list bus $x [expr {$x + $bus_column}]]
-        set x [expr {$x + $bus_column}]
-    }
-    foreach side {west east} orient {R180 MX} {
-        set way [expr {2 * $pair + ($side eq "east")}]
-        set inst [lindex $tag_macros $way 1]
-        # Pairs that stand back to back keep a site apart, since their M4
-        # obstructions 0.03 um apart break the end-of-line spacing.
-        if {$side eq "west" && $pair > 0 && $pair != 3} {
-            set x [expr {$x + $site_width}]
+
+# The row laid out from its west end at x: the macros' places {inst orient x}, the
+# columns between them, and the monitor's x
+proc plan_row {x sizes} {
+    dict with sizes {}
+    set places {}
+    set columns {}
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        if {$pair == $bus_pair} {
+            lappend columns [list bus $x [expr {$x + $bus_column}]]
+            set x [expr {$x + $bus_column}]
         }
-        set x [snap_up $x $site_width]
-        $inst setPlacementStatus PLACED
-        $inst setOrient $orient
-        $inst setLocation [um $x] [um $row_bottom]
-        $inst setPlacementStatus FIRM
-        set x [expr {$x + $tag_width}]
-        if {$side eq "west"} {
-            lappend columns [list way$pair $x [expr {$x + $way_channel}]]
-            set x [expr {$x + $way_channel}]
+        foreach side {west east} orient {R180 MX} {
+            set way [expr {2 * $pair + ($side eq "east")}]
+            # Pairs that stand back to back keep a site apart, since their M4
+            # obstructions 0.03 um apart break the end-of-line spacing.
+            if {$side eq "west" && $pair > 0 && $pair != $bus_pair} {
+                set x [expr {$x + $site_width}]
+            }
+            set x [snap_up $x $site_width]
+            lappend places [list [lindex $tag_macros $way 1] $orient $x]
+            set x [expr {$x + $tag_width}]
+            if {$side eq "west"} {
+                lappend columns [list way$pair $x [expr {$x + $way_channel}]]
+                set x [expr {$x + $way_channel}]
+            }
         }
     }
+    lappend columns [list monitor $x [expr {$x + $monitor_channel}]]
+    set x [snap_up [expr {$x + $monitor_channel}] $site_width]
+    return [list $places $columns $x]
 }
-lappend columns [list monitor $x [expr {$x + $monitor_channel}]]
-set x [snap_up [expr {$x + $monitor_channel}] $site_width]
+
+# The block's row is centred in the core. A derivative whose monitor side is much longer
+# than the other sets BUS_COLUMN_CENTRE to die: the row then moves, by whole sites, to
+# bring the bus column as near the die's centre as edge strips of at least 3 um allow,
+# since the bus wire on either side of its registers is what the column's place sets.
+set sizes [dict create pairs $pairs bus_pair $bus_pair tag_macros $tag_macros site_width $site_width \
+    tag_width $tag_width way_channel $way_channel bus_column $bus_column monitor_channel $monitor_channel]
+set row_x [expr {$margin + ($core_width - $row_span) / 2.0}]
+lassign [plan_row $row_x $sizes] places columns monitor_x
+if {[setting_or BUS_COLUMN_CENTRE row] eq "die"} {
+    set edge_strip 3.0
+    set bus_box [lindex $columns [lsearch -index 0 $columns bus]]
+    set wanted [expr {$die_width / 2.0 - ([lindex $bus_box 1] + [lindex $bus_box 2]) / 2.0}]
+    set west_room [expr {[lindex $places 0 2] - $margin - $halo_x - $edge_strip}]
+    set east_room [expr {$margin + $core_width - $halo_x - $edge_strip - ($monitor_x + $monitor_width)}]
+    set shift [expr {int(min(max($wanted, -$west_room), $east_room) / $site_width) * $site_width}]
+    set row_x [expr {$row_x + $shift}]
+    lassign [plan_row $row_x $sizes] places columns monitor_x
+    utl::info FLW 971 [format "Macro row moved %.3f um east to bring the bus column toward the die's centre." $shift]
+} elseif {[setting_or BUS_COLUMN_CENTRE row] ne "row"} {
+    utl::error FLW 972 "BUS_COLUMN_CENTRE must be row or die, not '$::env(BUS_COLUMN_CENTRE)'."
+}
+foreach place $places {
+    lassign $place inst orient x
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation [um $x] [um $row_bottom]
+    $inst setPlacementStatus FIRM
+}
 $monitor_macro setPlacementStatus PLACED
 $monitor_macro setOrient MX
-$monitor_macro setLocation [um $x] [um [expr {$row_bottom + $tag_height - $monitor_height}]]
+$monitor_macro setLocation [um $monitor_x] [um [expr {$row_bottom + $tag_height - $monitor_height}]]
 $monitor_macro setPlacementStatus FIRM
 set row_top [expr {$row_bottom + $tag_height}]
 
@@ -273,7 +319,7 @@ set monitor_bottom [expr {$row_top - $monitor_height}]
 set fenced 0
 foreach column $columns {
     lassign $column name left right
-    if {[regexp {^way([0-9])$} $name -> pair]} {
+    if {[regexp {^way([0-9]+)$} $name -> pair]} {
         set owners [list [lindex $tag_macros [expr {2 * $pair}] 1] [lindex $tag_macros [expr {2 * $pair + 1}] 1]]
         set bottom $row_bottom
     } elseif {$name eq "monitor"} {

@@ -9,21 +9,33 @@ FLOW_THREADS ?= 4
 OPENROAD_EXE ?= $(shell command -v openroad)
 OPENROAD_VIEW_EXE ?= openroad
 
-RESULTS = $(FLOW_BUILD)/results/asap7/giglio_llc/base
-REPORTS = $(FLOW_BUILD)/reports/asap7/giglio_llc/base
-LOGS = $(FLOW_BUILD)/logs/asap7/giglio_llc/base
+RESULTS = $(FLOW_BUILD)/results/asap7/$(FLOW_DESIGN)/base
+REPORTS = $(FLOW_BUILD)/reports/asap7/$(FLOW_DESIGN)/base
+LOGS = $(FLOW_BUILD)/logs/asap7/$(FLOW_DESIGN)/base
 DIGESTS = $(FLOW_BUILD)/digests
-PLACED_DEF = $(FLOW_BUILD)/giglio_llc_placed.def
-FLOORPLAN_DEF_OUT = $(FLOW_BUILD)/giglio_llc_floorplan.def
+PLACED_DEF = $(FLOW_BUILD)/$(FLOW_DESIGN)_placed.def
+FLOORPLAN_DEF_OUT = $(FLOW_BUILD)/$(FLOW_DESIGN)_floorplan.def
 
 # Settings
 # The flow reads FLOW_CONFIG, and every stage's digest holds FLOW_SETTINGS_FILES. A speed
-# grade names its own settings file, which includes the block's, and the grade's scripts;
-# the defaults are the block's, so the block's stages and digests stay as they were.
+# grade or a derivative names its own settings file, which includes the block's, and its
+# own scripts; the defaults are the block's, so the block's stages and digests stay as
+# they were.
 FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
 FLOW_SETTINGS_FILES ?= $(FLOW_DIR)/config.mk
-# The constraints that the netlist's digest holds: the block's, not a grade's
-FLOW_CONSTRAINTS ?= $(filter-out $(PROJECT_DIR)/constraints/giglio_llc_1ghz_%,$(wildcard $(PROJECT_DIR)/constraints/*.sdc))
+# The constraints that the netlist's digest holds: the block's, not a grade's or a
+# derivative's
+FLOW_CONSTRAINTS ?= $(filter-out $(addprefix $(PROJECT_DIR)/constraints/,giglio_llc_1ghz_% giglio_llc_2m_%), \
+	$(wildcard $(PROJECT_DIR)/constraints/*.sdc))
+
+# Design name
+# The flow's folders and the final views are named after DESIGN_NICKNAME of the settings
+# file, giglio_llc unless a derivative's settings change it.
+FLOW_DESIGN := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f $(FLOW_CONFIG) \
+	--eval 'flow-design-name: ; @echo $$(DESIGN_NICKNAME)' flow-design-name)
+ifeq ($(FLOW_DESIGN),)
+$(error No DESIGN_NICKNAME in $(FLOW_CONFIG))
+endif
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_BUILD) FLOW_VARIANT=base \
@@ -51,8 +63,8 @@ flow-place: $(RESULTS)/3_3_place_gp.odb
 flow-cts: $(RESULTS)/4_cts.odb
 flow-grt: $(RESULTS)/5_1_grt.odb
 flow-route: $(RESULTS)/5_route.odb
-flow-final: $(FINAL)/giglio_llc.gds $(FINAL)/giglio_llc.def $(FINAL)/giglio_llc.v \
-	$(FINAL)/giglio_llc.slow.spef $(FINAL)/giglio_llc.fast.spef
+flow-final: $(FINAL)/$(FLOW_DESIGN).gds $(FINAL)/$(FLOW_DESIGN).def $(FINAL)/$(FLOW_DESIGN).v \
+	$(FINAL)/$(FLOW_DESIGN).slow.spef $(FINAL)/$(FLOW_DESIGN).fast.spef
 flow: flow-final $(FLOW_BUILD)/pictures/routed.png
 flow-def: $(PLACED_DEF)
 
@@ -138,19 +150,20 @@ $(RESULTS)/6_final.gds: $(DIGESTS)/final | $(RESULTS)/5_route.odb
 	$(ORFS) do-gds
 
 # Views for hand-off and sign-off, with one SPEF for each corner
-$(FINAL)/giglio_llc.gds: $(DIGESTS)/views | $(RESULTS)/6_final.gds
+$(FINAL)/$(FLOW_DESIGN).gds: $(DIGESTS)/views | $(RESULTS)/6_final.gds
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.gds $@
-	cp $(RESULTS)/6_final.def $(FINAL)/giglio_llc.def
-	cp $(RESULTS)/6_final.v $(FINAL)/giglio_llc.v
-	FINAL_ODB=$(RESULTS)/6_final.odb FINAL_DIR=$(FINAL) FINAL_SDC=$(FLOW_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	cp $(RESULTS)/6_final.def $(FINAL)/$(FLOW_DESIGN).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(FLOW_DESIGN).v
+	FINAL_ODB=$(RESULTS)/6_final.odb FINAL_DIR=$(FINAL) FINAL_TOP=$(FLOW_DESIGN) FINAL_SDC=$(FLOW_SDC) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		SLOW_LIB_FILES="$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
 		FAST_LIB_FILES="$$($(ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')" \
 		$(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/final_views.tcl > $(LOGS)/final_views.log 2>&1 \
 		|| { tail -n 20 $(LOGS)/final_views.log; exit 1; }
 
-$(FINAL)/giglio_llc.def $(FINAL)/giglio_llc.v $(FINAL)/giglio_llc.slow.spef $(FINAL)/giglio_llc.fast.spef: \
-	$(FINAL)/giglio_llc.gds
+$(FINAL)/$(FLOW_DESIGN).def $(FINAL)/$(FLOW_DESIGN).v $(FINAL)/$(FLOW_DESIGN).slow.spef $(FINAL)/$(FLOW_DESIGN).fast.spef: \
+	$(FINAL)/$(FLOW_DESIGN).gds
 
 # Placed DEF for the early sign-off run and for pictures
 $(PLACED_DEF): $(RESULTS)/3_3_place_gp.odb
@@ -172,12 +185,12 @@ $(FLOW_BUILD)/settings.txt: FORCE
 # and the settings, and fails on any report that is missing or has a line it cannot read.
 flow-check: $(PLACED_DEF) $(FLOW_BUILD)/settings.txt
 	CHECK_DEF=$(PLACED_DEF) CHECK_REPORTS=$(REPORTS) CHECK_SETTINGS=$(FLOW_BUILD)/settings.txt \
-	CHECK_PIN_ORDER=$(FLOW_DIR)/giglio_llc.pins CHECK_OUT=$(REPORTS)/floorplan_check.rpt \
+	CHECK_PIN_ORDER=$(FLOW_DIR)/$(FLOW_DESIGN).pins CHECK_OUT=$(REPORTS)/floorplan_check.rpt \
 	$(OPENROAD_VIEW_EXE) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl
 
 # The pin order that the neighbours build to, from the last floorplan
 flow-pins: $(RESULTS)/2_floorplan.odb
-	cp $(REPORTS)/giglio_llc.pins $(FLOW_DIR)/giglio_llc.pins
+	cp $(REPORTS)/$(FLOW_DESIGN).pins $(FLOW_DIR)/$(FLOW_DESIGN).pins
 
 # Pictures of the floorplan and of the placed design
 flow-pictures: $(PLACED_DEF) $(FLOORPLAN_DEF_OUT)
@@ -187,7 +200,7 @@ flow-pictures: $(PLACED_DEF) $(FLOORPLAN_DEF_OUT)
 		PICTURE_NAME=placed $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/pictures.tcl
 
 # Picture of the routed block for the README
-$(FLOW_BUILD)/pictures/routed.png: $(FINAL)/giglio_llc.def $(FLOW_DIR)/routed_picture.tcl
+$(FLOW_BUILD)/pictures/routed.png: $(FINAL)/$(FLOW_DESIGN).def $(FLOW_DIR)/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_DIR=$(FLOW_BUILD)/pictures \
 		$(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit $(FLOW_DIR)/routed_picture.tcl
 
@@ -198,5 +211,5 @@ flow-clean:
 CELL_BREAKDOWN = $(REPORTS)/cell_breakdown.rpt
 flow-reports: $(CELL_BREAKDOWN)
 
-$(CELL_BREAKDOWN): $(FINAL)/giglio_llc.v $(FINAL)/giglio_llc.def $(FLOW_DIR)/cell_breakdown.py
-	python3 $(FLOW_DIR)/cell_breakdown.py --netlist $(FINAL)/giglio_llc.v --def $(FINAL)/giglio_llc.def --report $@
+$(CELL_BREAKDOWN): $(FINAL)/$(FLOW_DESIGN).v $(FINAL)/$(FLOW_DESIGN).def $(FLOW_DIR)/cell_breakdown.py
+	python3 $(FLOW_DIR)/cell_breakdown.py --netlist $(FINAL)/$(FLOW_DESIGN).v --def $(FINAL)/$(FLOW_DESIGN).def --report $@

@@ -46,7 +46,7 @@ GRADE_FLOW_SETTINGS = $(FLOW_DIR)/config.mk $(GRADE_SETTINGS) \
 GRADE_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(GRADE_FLOW) NETLIST=$(PROJECT_DIR)/$(GRADE_DIR)/syn/giglio_llc.v \
 	FLOW_SDC=$(PROJECT_DIR)/$(GRADE_SDC_func) FLOW_CONFIG=$(GRADE_SETTINGS) \
 	FLOW_SETTINGS_FILES="$(GRADE_FLOW_SETTINGS)" \
-	FLOW_CONSTRAINTS="$(wildcard $(PROJECT_DIR)/constraints/*.sdc)"
+	FLOW_CONSTRAINTS="$(filter-out $(PROJECT_DIR)/constraints/giglio_llc_2m_%,$(wildcard $(PROJECT_DIR)/constraints/*.sdc))"
 
 grade-place: $(GRADE_DIR)/syn/giglio_llc.v
 	$(GRADE_MAKE) flow-place flow-def

@@ -1,4 +1,4 @@
-# Pin order of giglio_llc from the floorplan and its power grid
+# Pin order from the floorplan and its power grid
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -87,72 +87,7 @@ foreach y [$m6_grid getGridY] {
 }
 utl::info FLW 921 "[llength $free_tracks] M6 tracks over the macro row are clear of the macro power stacks."
 
-# Bus pins
-# Each bit takes one free track at both edges, so one file serves both neighbours. The
-# bits may change track in the channels, where the rails' stacks stand, but over a
-# macro they need a track clear of its stacks. Bits that find none run over the north
-# band. The two directions alternate from the bottom of the row.
-set width [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {bus_we_in*}]]
-set order {}
-set tracks [concat $free_tracks $north_tracks]
-if {[llength $tracks] < 2 * $width} {
-    utl::error FLW 922 "Only [llength $tracks] M6 tracks for [expr {2 * $width}] bus bits."
-}
-for {set bit 0} {$bit < $width} {incr bit} {
-    set y_we [lindex $tracks [expr {2 * $bit}]]
-    set y_ew [lindex $tracks [expr {2 * $bit + 1}]]
-    lappend order [list "bus_we_in\[$bit\]" W M6 $y_we] [list "bus_we_out\[$bit\]" E M6 $y_we]
-    lappend order [list "bus_ew_in\[$bit\]" E M6 $y_ew] [list "bus_ew_out\[$bit\]" W M6 $y_ew]
-}
-set over_north [expr {max(0, 2 * $width - [llength $free_tracks])}]
-utl::info FLW 923 "$over_north bus bits run over the north band."
-
-# North and south pins
-# The mesh request pins take the west half of the north edge and the response pins the
-# east half, with clk at the centre and bus_clk above the bus column. The main scan
-# chains' pins stand at the middles of 14 equal parts of the edge, in the west-to-east
-# order of the strips that the chains are stitched through, and the bus chains' pins
-# over the bus column.
-set m5 [$tech findLayer M5]
-set m5_grid [$block findTrackGrid $m5]
-set core [$block getCoreArea]
-set core_left [$core xMin]
-set core_right [$core xMax]
-set centre [expr {$die_width / 2}]
-set main_chains $::env(SCAN_CHAINS_MAIN)
-set north {}
-set south {}
-set request {}
-set response {}
-set bank {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[string match {bus_[we][we]_*} $name]} {
-        continue
-    } elseif {[string match req_* $name]} {
-        lappend request $name
-    } elseif {[string match rsp_* $name]} {
-        lappend response $name
-    } elseif {[string match bank_* $name]} {
-        lappend bank $name
-    } elseif {$name eq "clk"} {
-        lappend north [list $name $centre]
-    } elseif {$name eq "bus_clk"} {
-        lappend north [list $name $bus_centre]
-    } elseif {$name eq "rst_n" || $name eq "scan_en"} {
-        lappend north [list $name [expr {$centre + ($name eq "rst_n" ? -1 : 1) * 4 * $dbu}]]
-    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
-        set step [expr {$direction eq "in" ? -1 : 1}]
-        if {$chain < $main_chains} {
-            set x [expr {$core_left + ($chain + 0.5) * ($core_right - $core_left) / $main_chains}]
-        } else {
-            set x [expr {$bus_centre + (2 * ($chain - $main_chains) - 1) * 2 * $dbu}]
-        }
-        lappend north [list $name [expr {round($x + $step * $dbu)}]]
-    } elseif {$name ni {VDD VSS}} {
-        utl::error FLW 924 "Port $name has no place in the pin order."
-    }
-}
+# Pin placing
 proc spread {names left right} {
     set names [lsort -dictionary $names]
     set step [expr {($right - $left) / double([llength $names])}]
@@ -164,10 +99,6 @@ proc spread {names left right} {
     }
     return $placed
 }
-set margin [expr {10 * $dbu}]
-lappend north {*}[spread $request [expr {$core_left + $margin}] [expr {$centre - $margin}]]
-lappend north {*}[spread $response [expr {$centre + $margin}] [expr {$core_right - $margin}]]
-set south [spread $bank [expr {$centre - 15 * $dbu}] [expr {$centre + 15 * $dbu}]]
 
 # Each pin takes the free M5 track nearest its place, keeping one empty track between pins.
 proc on_tracks {pins grid} {
@@ -193,16 +124,97 @@ proc on_tracks {pins grid} {
     }
     return $placed
 }
-foreach pin [on_tracks $north $m5_grid] {
-    lappend order [list [lindex $pin 0] N M5 [lindex $pin 1]]
-}
-foreach pin [on_tracks $south $m5_grid] {
-    lappend order [list [lindex $pin 0] S M5 [lindex $pin 1]]
+
+# Pins
+# The block's pins follow from its floorplan. A derivative names the block's pin-order
+# file in PIN_ORDER_BASE and takes its pins from there (pin_order_base.tcl).
+set base_order [expr {[info exists ::env(PIN_ORDER_BASE)] ? $::env(PIN_ORDER_BASE) : ""}]
+if {$base_order ne ""} {
+    source [file join [file dirname [info script]] pin_order_base.tcl]
+} else {
+    # Bus pins
+    # Each bit takes one free track at both edges, so one file serves both neighbours. The
+    # bits may change track in the channels, where the rails' stacks stand, but over a
+    # macro they need a track clear of its stacks. Bits that find none run over the north
+    # band. The two directions alternate from the bottom of the row.
+    set width [llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {bus_we_in*}]]
+    set order {}
+    set tracks [concat $free_tracks $north_tracks]
+    if {[llength $tracks] < 2 * $width} {
+        utl::error FLW 922 "Only [llength $tracks] M6 tracks for [expr {2 * $width}] bus bits."
+    }
+    for {set bit 0} {$bit < $width} {incr bit} {
+        set y_we [lindex $tracks [expr {2 * $bit}]]
+        set y_ew [lindex $tracks [expr {2 * $bit + 1}]]
+        lappend order [list "bus_we_in\[$bit\]" W M6 $y_we] [list "bus_we_out\[$bit\]" E M6 $y_we]
+        lappend order [list "bus_ew_in\[$bit\]" E M6 $y_ew] [list "bus_ew_out\[$bit\]" W M6 $y_ew]
+    }
+    set over_north [expr {max(0, 2 * $width - [llength $free_tracks])}]
+    utl::info FLW 923 "$over_north bus bits run over the north band."
+
+    # North and south pins
+    # The mesh request pins take the west half of the north edge and the response pins the
+    # east half, with clk at the centre and bus_clk above the bus column. The main scan
+    # chains' pins stand at the middles of 14 equal parts of the edge, in the west-to-east
+    # order of the strips that the chains are stitched through, and the bus chains' pins
+    # over the bus column.
+    set m5 [$tech findLayer M5]
+    set m5_grid [$block findTrackGrid $m5]
+    set core [$block getCoreArea]
+    set core_left [$core xMin]
+    set core_right [$core xMax]
+    set centre [expr {$die_width / 2}]
+    set main_chains $::env(SCAN_CHAINS_MAIN)
+    set north {}
+    set south {}
+    set request {}
+    set response {}
+    set bank {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[string match {bus_[we][we]_*} $name]} {
+            continue
+        } elseif {[string match req_* $name]} {
+            lappend request $name
+        } elseif {[string match rsp_* $name]} {
+            lappend response $name
+        } elseif {[string match bank_* $name]} {
+            lappend bank $name
+        } elseif {$name eq "clk"} {
+            lappend north [list $name $centre]
+        } elseif {$name eq "bus_clk"} {
+            lappend north [list $name $bus_centre]
+        } elseif {$name eq "rst_n" || $name eq "scan_en"} {
+            lappend north [list $name [expr {$centre + ($name eq "rst_n" ? -1 : 1) * 4 * $dbu}]]
+        } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+            set step [expr {$direction eq "in" ? -1 : 1}]
+            if {$chain < $main_chains} {
+                set x [expr {$core_left + ($chain + 0.5) * ($core_right - $core_left) / $main_chains}]
+            } else {
+                set x [expr {$bus_centre + (2 * ($chain - $main_chains) - 1) * 2 * $dbu}]
+            }
+            lappend north [list $name [expr {round($x + $step * $dbu)}]]
+        } elseif {$name ni {VDD VSS}} {
+            utl::error FLW 924 "Port $name has no place in the pin order."
+        }
+    }
+    set margin [expr {10 * $dbu}]
+    lappend north {*}[spread $request [expr {$core_left + $margin}] [expr {$centre - $margin}]]
+    lappend north {*}[spread $response [expr {$centre + $margin}] [expr {$core_right - $margin}]]
+    set south [spread $bank [expr {$centre - 15 * $dbu}] [expr {$centre + 15 * $dbu}]]
+
+    foreach pin [on_tracks $north $m5_grid] {
+        lappend order [list [lindex $pin 0] N M5 [lindex $pin 1]]
+    }
+    foreach pin [on_tracks $south $m5_grid] {
+        lappend order [list [lindex $pin 0] S M5 [lindex $pin 1]]
+    }
 }
 
 # Pin-order file
-set out [open $::env(REPORTS_DIR)/giglio_llc.pins w]
-puts $out "# Pin order of giglio_llc. Generated by flow/pin_order.tcl from the floorplan; do not edit."
+set top $::env(DESIGN_NAME)
+set out [open $::env(REPORTS_DIR)/$top.pins w]
+puts $out "# Pin order of $top. Generated by flow/pin_order.tcl from the floorplan; do not edit."
 puts $out "# Offsets are in um along the edge from the die's south-west corner: y on the west and"
 puts $out "# east edges, x on the north and south edges. Die [format %.3f [expr {$die_width / double($dbu)}]] x [format %.3f [expr {$die_height / double($dbu)}]] um."
 puts $out "# port edge layer offset"
@@ -231,4 +243,4 @@ foreach pin $order {
     odb::dbBox_create $bpin $layer {*}$box
     $bpin setPlacementStatus FIRM
 }
-utl::info FLW 925 "Placed [llength $order] pins; the pin order is in $::env(REPORTS_DIR)/giglio_llc.pins."
+utl::info FLW 925 "Placed [llength $order] pins; the pin order is in $::env(REPORTS_DIR)/$top.pins."

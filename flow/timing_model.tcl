@@ -4,6 +4,7 @@
 # clock-to-output. The SDC is read without its port driver.
 
 set corner $::env(VIEW_CORNER)
+set top [expr {[info exists ::env(VIEW_TOP)] ? $::env(VIEW_TOP) : "giglio_llc"}]
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
@@ -18,7 +19,7 @@ source $::env(VIEW_SDC)
 # functional mode the chip holds it low by case analysis on the block's pin.
 unset_case_analysis [get_ports scan_en]
 
-write_timing_model -library_name giglio_llc_$corner $::env(VIEW_DIR)/giglio_llc_$corner.lib
+write_timing_model -library_name ${top}_$corner $::env(VIEW_DIR)/${top}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/giglio_llc.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$top.lef
 }
