@@ -9,6 +9,10 @@ read_layout $check
 set corner [setting $check CHECK_CORNER]
 set clock_name [setting $check CHECK_CLOCK]
 set report_file [setting $check CHECK_REPORT]
+set expected_macro_sinks [setting $check CHECK_MACRO_SINKS]
+if {![string is digit -strict $expected_macro_sinks]} {
+    fail $check "CHECK_MACRO_SINKS is $expected_macro_sinks, not a count"
+}
 if {[llength [get_clocks -quiet $clock_name]] != 1} {
     fail $check "no clock $clock_name in $::env(CHECK_SDC)"
 }
@@ -58,11 +62,23 @@ set rows [lsort -real -index 0 $rows]
 set earliest_ps [lindex $rows 0 0]
 set insertion_ps [lindex $rows end 0]
 set skew_ps [expr {$insertion_ps - $earliest_ps}]
+
+# Macro sinks
+# A macro is told by its master's LEF class, looked up by the cell's reference name. An
+# instance lookup by full name misses the generated SRAMs, whose names hold escaped brackets.
+set db [ord::get_db]
+set macro_masters [dict create]
 set macro_sinks 0
-set block [ord::get_db_block]
 foreach pin $sinks {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![dict exists $macro_masters $master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+            fail $check "no LEF master for cell $master_name of [get_full_name $pin]"
+        }
+        dict set macro_masters $master_name [$master isBlock]
+    }
+    if {[dict get $macro_masters $master_name]} {
         incr macro_sinks
     }
 }
@@ -92,6 +108,7 @@ close $report
 puts "FIGURE clock_skew_ps_$corner [format %.1f $skew_ps]"
 puts "FIGURE clock_insertion_ps_$corner [format %.1f $insertion_ps]"
 puts "FIGURE clock_sinks_$corner [llength $sinks]"
+puts "FIGURE clock_macro_sinks_$corner $macro_sinks"
 set failed 0
 if {$skew_ps > $skew_limit_ps} {
     puts "FAIL $check: skew of $clock_name [format %.1f $skew_ps] ps over $skew_limit_ps ps at corner $corner"
@@ -101,7 +118,11 @@ if {$insertion_ps > $insertion_limit_ps} {
     puts "FAIL $check: insertion delay of $clock_name [format %.1f $insertion_ps] ps over $insertion_limit_ps ps at corner $corner"
     set failed 1
 }
+if {$macro_sinks != $expected_macro_sinks} {
+    puts "FAIL $check: $clock_name reaches $macro_sinks macros, expected $expected_macro_sinks"
+    set failed 1
+}
 if {$failed} {
     exit 1
 }
-puts "PASS $check: $clock_name at corner $corner, skew [format %.1f $skew_ps] ps, insertion [format %.1f $insertion_ps] ps"
+puts "PASS $check: $clock_name at corner $corner, skew [format %.1f $skew_ps] ps, insertion [format %.1f $insertion_ps] ps, $macro_sinks macros"

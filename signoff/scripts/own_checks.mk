@@ -9,10 +9,10 @@ PYTHON ?= python3
 
 # Final views
 OWN_TOP ?= giglio_llc
-OWN_DEF ?= build/flow/final/giglio_llc.def
-OWN_NETLIST ?= build/flow/final/giglio_llc.v
-OWN_FLOORPLAN_DEF ?= $(or $(FLOORPLAN_DEF_OUT),build/flow/giglio_llc_floorplan.def)
-OWN_SPEF ?= $(OWN_DIR)/giglio_llc.spef
+OWN_DEF ?= build/flow/final/$(OWN_TOP).def
+OWN_NETLIST ?= build/flow/final/$(OWN_TOP).v
+OWN_FLOORPLAN_DEF ?= $(or $(FLOORPLAN_DEF_OUT),build/flow/$(OWN_TOP)_floorplan.def)
+OWN_SPEF ?= $(OWN_DIR)/$(OWN_TOP).spef
 OWN_SPEF_slow ?= $(OWN_SPEF)
 OWN_SPEF_fast ?= $(OWN_SPEF)
 OWN_SDC_func ?= constraints/giglio_llc_func.sdc
@@ -44,7 +44,7 @@ OWN_SIM_MODELS ?= $(wildcard tb/models/*.v)
 OWN_CHECKS = extract_spef \
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),clock_slew_$(mode)_$(corner))) \
 	$(foreach corner,$(OWN_CORNERS),clock_skew_$(corner)) \
-	trunk_layers vt_util scan_chains scan_shift xprop \
+	trunk_layers vt_util bus_pins scan_chains scan_shift xprop \
 	$(foreach clock,$(OWN_CLOCK_PORTS),$(foreach corner,$(OWN_CORNERS),clock_levels_$(clock)_$(corner)))
 
 # Mean arrival of the main clock against the released layout's, for a grade whose chip
@@ -118,10 +118,15 @@ $(OWN_DIR)/clock_levels_$(1)_$(2).status: $(OWN_DIR)/extract_spef.status own-alw
 endef
 $(foreach clock,$(OWN_CLOCK_PORTS),$(foreach corner,$(OWN_CORNERS),$(eval $(call own_levels_rule,$(clock),$(corner)))))
 
-# Skew and insertion delay of the main clock, at each corner
+# Skew and insertion delay of the main clock, at each corner, and the number of macros
+# that it clocks (12 tag SRAMs and the monitor SRAM)
+OWN_MACRO_SINKS ?= 13
+# own_skew_env: corner
+own_skew_env = $(call own_clock_env,$(1),func) CHECK_MACRO_SINKS=$(OWN_MACRO_SINKS)
+
 define own_skew_rule
 $(OWN_DIR)/clock_skew_$(1).status: $(OWN_DIR)/extract_spef.status own-always
-	$$(call own_run,clock_skew_$(1),$(call own_clock_env,$(1),func) \
+	$$(call own_run,clock_skew_$(1),$(call own_skew_env,$(1)) \
 		CHECK_REPORT=$(OWN_DIR)/clock_skew_$(1).rpt \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_skew.tcl)
 endef
@@ -142,6 +147,11 @@ endef
 $(foreach corner,$(OWN_CORNERS),$(eval $(call own_arrival_rule,$(corner))))
 
 # Trunk layers, the hand-off report
+# West and east pins at the block's place, so the I/O fabric's neighbours take any layout
+OWN_BLOCK_PINS ?= flow/giglio_llc.pins
+$(OWN_DIR)/bus_pins.status: own-always
+	$(call own_run,bus_pins,$(PYTHON) -B $(OWN_SCRIPTS)/bus_pins.py --def $(OWN_DEF) --pins $(OWN_BLOCK_PINS))
+
 $(OWN_DIR)/trunk_layers.status: own-always
 	$(call own_run,trunk_layers,$(PYTHON) -B $(OWN_SCRIPTS)/trunk_layers.py --def $(OWN_DEF) \
 		--lef $(OWN_LEFS) --clock $(OWN_CLOCK_PORTS) --report $(OWN_DIR)/trunk_layers.rpt)
@@ -163,6 +173,10 @@ $(OWN_DIR)/cells/models.f: $(wildcard $(OWN_CELL_MODELS)/*.v)
 	done
 	@ls $(@D)/*.v > $@
 
+# A top of another name joins the two gate-level benches under the block's name, through an
+# alias module given here.
+OWN_SIM_ALIAS ?=
+
 # own_simulate: name, top, include folder, files
 # The simulator's command line stands in tools/ as the make function simulate, whose
 # arguments are the top, an include folder and a file list.
@@ -180,12 +194,12 @@ $(OWN_DIR)/scan_chains.status: own-always
 $(OWN_DIR)/scan_shift.status: $(OWN_DIR)/scan_chains.status $(OWN_DIR)/cells/models.f own-always
 	$(call own_run,scan_shift,{ [ "$$(cat $(OWN_DIR)/scan_chains.status)" = 0 ] \
 		|| { echo "FAIL scan_shift: no chain list"; false; }; } && \
-		$(call own_simulate,scan_shift,scan_shift_tb,$(OWN_DIR),$(OWN_SIM_MODELS) $(OWN_NETLIST) tb/scan_shift_tb.sv))
+		$(call own_simulate,scan_shift,scan_shift_tb,$(OWN_DIR),$(OWN_SIM_MODELS) $(OWN_NETLIST) $(OWN_SIM_ALIAS) tb/scan_shift_tb.sv))
 
 # Control outputs after reset, in four states
 $(OWN_DIR)/xprop.status: $(OWN_DIR)/cells/models.f own-always
 	$(call own_run,xprop,$(call own_simulate,xprop,xprop_tb,$(OWN_DIR), \
-		$(OWN_SIM_MODELS) $(OWN_NETLIST) $(OWN_SCRIPTS)/xprop_tb.sv))
+		$(OWN_SIM_MODELS) $(OWN_NETLIST) $(OWN_SIM_ALIAS) $(OWN_SCRIPTS)/xprop_tb.sv))
 
 # Self-test on bad inputs
 # Each case runs one check on a bad input from tests/cases/, or on a copy of a final view
@@ -194,7 +208,7 @@ OWN_SELFTEST = $(OWN_DIR)/selftest
 OWN_CASES = tests/cases
 OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef skew_weak_buffer trunk_on_m3 trunk_truncated \
 	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die \
-	levels_missing_spef breakdown_truncated
+	levels_missing_spef breakdown_truncated skew_macro_count bus_pin_moved
 
 # The arrival case needs the slow references, so it joins the list only when
 # OWN_ARRIVAL_SELFTEST is set.
@@ -255,9 +269,22 @@ $(OWN_SELFTEST)/levels_missing_spef.status: own-always
 
 $(OWN_SELFTEST)/skew_weak_buffer.status: $(OWN_SELFTEST)/weak_clock.status own-always
 	$(call own_expect_failure,skew_weak_buffer,FAIL clock_skew: skew, \
-		$(call own_weak_clock,$(call own_clock_env,slow,func) CHECK_DEF=$(OWN_SELFTEST)/weak_clock.def \
+		$(call own_weak_clock,$(call own_skew_env,slow) CHECK_DEF=$(OWN_SELFTEST)/weak_clock.def \
 		CHECK_SPEF=$(OWN_SELFTEST)/weak_clock.spef CHECK_REPORT=$(OWN_SELFTEST)/skew_weak_buffer.rpt \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_skew.tcl))
+
+# The layout as it is, against a pin order with one bus pin 1 um off
+$(OWN_SELFTEST)/bus_pin_moved.status: own-always
+	@mkdir -p $(OWN_SELFTEST)
+	@awk '$$1 == "bus_we_in[7]" { $$4 = sprintf("%.3f", $$4 + 1) } { print }' $(OWN_BLOCK_PINS) > $(OWN_SELFTEST)/bus_pin_moved.pins
+	$(call own_expect_failure,bus_pin_moved,FAIL bus_pins: 1 of, \
+		$(PYTHON) -B $(OWN_SCRIPTS)/bus_pins.py --def $(OWN_DEF) --pins $(OWN_SELFTEST)/bus_pin_moved.pins)
+
+# The layout as it is, against one macro more than it has
+$(OWN_SELFTEST)/skew_macro_count.status: $(OWN_DIR)/extract_spef.status own-always
+	$(call own_expect_failure,skew_macro_count,FAIL clock_skew: $(OWN_CLOCK) reaches [0-9]+ macros, \
+		$(call own_clock_env,slow,func) CHECK_MACRO_SINKS=$(shell echo $$(($(OWN_MACRO_SINKS) + 1))) \
+		CHECK_REPORT=$(OWN_SELFTEST)/skew_macro_count.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_skew.tcl)
 
 # 20 fF more on the clock port's net, which delays every register alike
 $(OWN_SELFTEST)/arrival_loaded_root.status: $(OWN_DIR)/extract_spef.status own-always
