@@ -1,6 +1,7 @@
 -- Giglio-LLC tag pipeline, cycle by cycle, against a request-order reference
 
--- Size A. The model target also checks sizes B, C and D, which rewrite these lines.
+-- Size A. The model target also checks sizes B, C and D, and the model-2m target the
+-- 2 MB derivative's sizes, which rewrite these lines.
 const
   SET_COUNT: 1;
   WAY_COUNT: 2;
@@ -167,7 +168,7 @@ begin
   return word;
 end;
 
--- one partition at these sizes, with every way as its quota
+-- every partition's quota is all ways, as after reset (12 in the block, 16 in the 2 MB derivative)
 function Quota(part: PartIndex): 0..WAY_COUNT;
 begin
   return WAY_COUNT;
