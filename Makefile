@@ -11,6 +11,7 @@ FLOW_THREADS := $(THREADS)
 CONFIG := signoff/giglio_llc.toml
 
 include tools/tools.mk
+include flow/leakage.mk
 include tools/pnr.mk
 include model/model.mk
 include signoff/scripts/own_checks.mk
@@ -18,6 +19,7 @@ include tests/mutants/mutants.mk
 include eco/eco.mk
 include eco/eco2.mk
 include flow/grade_1ghz.mk
+include derivative/derivative.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME
@@ -70,69 +72,69 @@ FAST_LIBS := $(subst _SS_,_FF_,$(filter-out %fakeram7_2048x39.lib %fakeram7_256x
 HANDOFF_MODES := func shift
 # The constraints that the views are resolved from: the block's, or a grade's
 HANDOFF_CONSTRAINTS ?= constraints/giglio_llc
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,giglio_llc.gds giglio_llc.def giglio_llc.v \
-	giglio_llc.slow.spef giglio_llc.fast.spef \
-	$(foreach mode,$(HANDOFF_MODES),giglio_llc_$(mode).sdc giglio_llc_$(mode)_fast.sdc) \
-	giglio_llc.pins giglio_llc_slow.lib giglio_llc_fast.lib giglio_llc.lef trunk_layers.rpt)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,$(FLOW_DESIGN).gds $(FLOW_DESIGN).def $(FLOW_DESIGN).v \
+	$(FLOW_DESIGN).slow.spef $(FLOW_DESIGN).fast.spef \
+	$(foreach mode,$(HANDOFF_MODES),$(FLOW_DESIGN)_$(mode).sdc $(FLOW_DESIGN)_$(mode)_fast.sdc) \
+	$(FLOW_DESIGN).pins $(FLOW_DESIGN)_slow.lib $(FLOW_DESIGN)_fast.lib $(FLOW_DESIGN).lef trunk_layers.rpt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF)/giglio_llc.%: $(VIEW_FINAL)/giglio_llc.%
+$(HANDOFF)/$(FLOW_DESIGN).%: $(VIEW_FINAL)/$(FLOW_DESIGN).%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/giglio_llc.pins: flow/giglio_llc.pins
+$(HANDOFF)/$(FLOW_DESIGN).pins: flow/$(FLOW_DESIGN).pins
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics, extracted from the final DEF as sign-off extracts them. The kit has one set
 # of extraction rules, so both corners get the same file.
-$(HANDOFF)/giglio_llc.slow.spef: $(VIEW_FINAL)/giglio_llc.def flow/handoff_spef.tcl flow/layer_rc.tcl
+$(HANDOFF)/$(FLOW_DESIGN).slow.spef: $(VIEW_FINAL)/$(FLOW_DESIGN).def flow/handoff_spef.tcl flow/layer_rc.tcl
 	@mkdir -p $(@D)
 	SPEF_LIB=$(firstword $(SLOW_LIBS)) SPEF_LEFS="$(SYN_LEFS)" SPEF_DEF=$< SPEF_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 		SPEF_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_spef.tcl > $(HANDOFF)/handoff_spef.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/handoff_spef.log; exit 1; }
 
-$(HANDOFF)/giglio_llc.fast.spef: $(HANDOFF)/giglio_llc.slow.spef
+$(HANDOFF)/$(FLOW_DESIGN).fast.spef: $(HANDOFF)/$(FLOW_DESIGN).slow.spef
 	cp $< $@
 
 # Constraints of each mode, resolved on the final layout into plain SDC
 # The port delays hold the clock arrivals of one corner, so each corner has its own file:
-# giglio_llc_MODE.sdc is the slow corner's and giglio_llc_MODE_fast.sdc the fast one's.
+# NAME_MODE.sdc is the slow corner's and NAME_MODE_fast.sdc the fast one's.
 # handoff_sdc: mode, corner, libraries
 define handoff_sdc
 	@mkdir -p $(@D)
-	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(VIEW_FINAL)/giglio_llc.def \
-		HANDOFF_SPEF=$(HANDOFF)/giglio_llc.$(2).spef HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)_$(1).sdc \
+	HANDOFF_LIBS="$(3)" HANDOFF_LEFS="$(SYN_LEFS)" HANDOFF_DEF=$(VIEW_FINAL)/$(FLOW_DESIGN).def \
+		HANDOFF_SPEF=$(HANDOFF)/$(FLOW_DESIGN).$(2).spef HANDOFF_SDC=$(HANDOFF_CONSTRAINTS)_$(1).sdc \
 		HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUT=$@ \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$(1)_$(2).log 2>&1 \
 		|| { grep -E '^FAIL' $(HANDOFF)/sdc_$(1)_$(2).log || tail -n 20 $(HANDOFF)/sdc_$(1)_$(2).log; exit 1; }
 endef
-HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(VIEW_FINAL)/giglio_llc.def
+HANDOFF_SDC_INPUTS := constraints/grade.sdc flow/handoff_sdc.tcl $(VIEW_FINAL)/$(FLOW_DESIGN).def
 
-$(HANDOFF)/giglio_llc_%_fast.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.fast.spef
+$(HANDOFF)/$(FLOW_DESIGN)_%_fast.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/$(FLOW_DESIGN).fast.spef
 	$(call handoff_sdc,$*,fast,$(FAST_LIBS))
 
-$(HANDOFF)/giglio_llc_%.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/giglio_llc.slow.spef
+$(HANDOFF)/$(FLOW_DESIGN)_%.sdc: $(HANDOFF_CONSTRAINTS)_%.sdc $(HANDOFF_SDC_INPUTS) $(HANDOFF)/$(FLOW_DESIGN).slow.spef
 	$(call handoff_sdc,$*,slow,$(SLOW_LIBS))
 
-$(HANDOFF)/giglio_llc_slow.lib $(HANDOFF)/giglio_llc.lef &: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.slow.spef flow/timing_model.tcl
+$(HANDOFF)/$(FLOW_DESIGN)_slow.lib $(HANDOFF)/$(FLOW_DESIGN).lef &: $(VIEW_FINAL)/$(FLOW_DESIGN).gds $(HANDOFF)/$(FLOW_DESIGN).slow.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.slow.spef \
+	VIEW_TOP=$(FLOW_DESIGN) VIEW_CORNER=slow VIEW_LIBS="$(SLOW_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/$(FLOW_DESIGN).slow.spef \
 		VIEW_SDC=$(HANDOFF_CONSTRAINTS)_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_slow.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_slow.log; exit 1; }
 
-$(HANDOFF)/giglio_llc_fast.lib: $(VIEW_FINAL)/giglio_llc.gds $(HANDOFF)/giglio_llc.fast.spef flow/timing_model.tcl
+$(HANDOFF)/$(FLOW_DESIGN)_fast.lib: $(VIEW_FINAL)/$(FLOW_DESIGN).gds $(HANDOFF)/$(FLOW_DESIGN).fast.spef flow/timing_model.tcl
 	@mkdir -p $(@D)
-	VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/giglio_llc.fast.spef \
+	VIEW_TOP=$(FLOW_DESIGN) VIEW_CORNER=fast VIEW_LIBS="$(FAST_LIBS)" VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(HANDOFF)/$(FLOW_DESIGN).fast.spef \
 		VIEW_SDC=$(HANDOFF_CONSTRAINTS)_func.sdc VIEW_DIR=$(HANDOFF) \
 		$(OPENROAD_EXE) -no_init -exit flow/timing_model.tcl > $(HANDOFF)/timing_model_fast.log 2>&1 \
 		|| { tail -n 20 $(HANDOFF)/timing_model_fast.log; exit 1; }
 
-$(HANDOFF)/trunk_layers.rpt: $(VIEW_FINAL)/giglio_llc.def
+$(HANDOFF)/trunk_layers.rpt: $(VIEW_FINAL)/$(FLOW_DESIGN).def
 	$(MAKE) --no-print-directory $(OWN_DIR)/trunk_layers.status
 	@test "$$(cat $(OWN_DIR)/trunk_layers.status)" = 0 || echo "note: the trunk share misses its target, see the report"
 	@mkdir -p $(@D)
@@ -150,8 +152,8 @@ signoff_corner_slow := SS
 signoff_corner_fast := FF
 corner_libs_slow = $(SLOW_LIBS)
 corner_libs_fast = $(FAST_LIBS)
-corner_sdc_slow = $(HANDOFF)/giglio_llc_$(1).sdc
-corner_sdc_fast = $(HANDOFF)/giglio_llc_$(1)_fast.sdc
+corner_sdc_slow = $(HANDOFF)/$(FLOW_DESIGN)_$(1).sdc
+corner_sdc_fast = $(HANDOFF)/$(FLOW_DESIGN)_$(1)_fast.sdc
 
 .PHONY: handoff-agreement handoff-agreement-selftest agreement-always
 agreement-always:
@@ -159,40 +161,40 @@ agreement-always:
 # agreement_run: folder, name, check, settings. The exit status goes to FOLDER/NAME.status.
 define agreement_run
 	@mkdir -p $(1)
-	@{ VIEW_CHECK=$(3) VIEW_NAME=$(2) VIEW_TOP=giglio_llc $(4) \
+	@{ VIEW_CHECK=$(3) VIEW_NAME=$(2) VIEW_TOP=$(FLOW_DESIGN) $(4) \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/view_agreement.tcl ; } \
 		> $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
 	@grep -E '^(FAIL|note)' $(1)/$(2).log || true
 endef
 
 # flat_settings: corner, mode, SDC, results
-flat_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_LEFS="$(SYN_LEFS)" VIEW_NETLIST=$(HANDOFF)/giglio_llc.v \
-	VIEW_SPEF=$(HANDOFF)/giglio_llc.$(1).spef VIEW_SDC=$(3) VIEW_MODE=$(2) \
+flat_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_LEFS="$(SYN_LEFS)" VIEW_NETLIST=$(HANDOFF)/$(FLOW_DESIGN).v \
+	VIEW_SPEF=$(HANDOFF)/$(FLOW_DESIGN).$(1).spef VIEW_SDC=$(3) VIEW_MODE=$(2) \
 	VIEW_SIGNOFF_REPORT=$(SIGNOFF_REPORT) VIEW_SIGNOFF_CORNER=$(signoff_corner_$(1)) VIEW_RESULTS=$(4)
 
 # model_settings: corner, SDC, model, flat results, results
 model_settings = VIEW_LIBS="$(corner_libs_$(1))" VIEW_MODEL=$(3) \
-	VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/giglio_llc.lef" \
-	VIEW_NETLIST=$(HANDOFF)/giglio_llc.v VIEW_SDC=$(2) VIEW_FLAT_RESULTS=$(4) VIEW_RESULTS=$(5)
+	VIEW_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(HANDOFF)/$(FLOW_DESIGN).lef" \
+	VIEW_NETLIST=$(HANDOFF)/$(FLOW_DESIGN).v VIEW_SDC=$(2) VIEW_FLAT_RESULTS=$(4) VIEW_RESULTS=$(5)
 
 # lef_settings: abstract, report
-lef_settings = VIEW_LEFS="$(SYN_LEFS)" VIEW_DEF=$(VIEW_FINAL)/giglio_llc.def VIEW_ABSTRACT_LEF=$(1) \
-	VIEW_PINS=flow/giglio_llc.pins VIEW_RESULTS=$(2)
+lef_settings = VIEW_LEFS="$(SYN_LEFS)" VIEW_DEF=$(VIEW_FINAL)/$(FLOW_DESIGN).def VIEW_ABSTRACT_LEF=$(1) \
+	VIEW_PINS=flow/$(FLOW_DESIGN).pins VIEW_RESULTS=$(2)
 
 define agreement_rules
-$(AGREEMENT)/flat_$(1)_$(2).status: $(HANDOFF)/giglio_llc.v $(HANDOFF)/giglio_llc.$(1).spef $(call corner_sdc_$(1),$(2)) \
+$(AGREEMENT)/flat_$(1)_$(2).status: $(HANDOFF)/$(FLOW_DESIGN).v $(HANDOFF)/$(FLOW_DESIGN).$(1).spef $(call corner_sdc_$(1),$(2)) \
 		flow/view_agreement.tcl agreement-always
 	$$(call agreement_run,$(AGREEMENT),flat_$(1)_$(2),flat,$$(call flat_settings,$(1),$(2),$$(call corner_sdc_$(1),$(2)),$(AGREEMENT)/flat_$(1)_$(2).tsv))
 
-$(AGREEMENT)/model_$(1)_$(2).status: $(AGREEMENT)/flat_$(1)_$(2).status $(HANDOFF)/giglio_llc_$(1).lib $(HANDOFF)/giglio_llc.lef \
+$(AGREEMENT)/model_$(1)_$(2).status: $(AGREEMENT)/flat_$(1)_$(2).status $(HANDOFF)/$(FLOW_DESIGN)_$(1).lib $(HANDOFF)/$(FLOW_DESIGN).lef \
 		agreement-always
-	$$(call agreement_run,$(AGREEMENT),model_$(1)_$(2),model,$$(call model_settings,$(1),$$(call corner_sdc_$(1),$(2)),$(HANDOFF)/giglio_llc_$(1).lib,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(AGREEMENT)/model_$(1)_$(2).tsv))
+	$$(call agreement_run,$(AGREEMENT),model_$(1)_$(2),model,$$(call model_settings,$(1),$$(call corner_sdc_$(1),$(2)),$(HANDOFF)/$(FLOW_DESIGN)_$(1).lib,$(AGREEMENT)/flat_$(1)_$(2).tsv,$(AGREEMENT)/model_$(1)_$(2).tsv))
 endef
 $(foreach corner,$(AGREEMENT_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call agreement_rules,$(corner),$(mode)))))
 
-$(AGREEMENT)/lef.status: $(HANDOFF)/giglio_llc.lef $(VIEW_FINAL)/giglio_llc.def flow/giglio_llc.pins flow/view_agreement.tcl \
+$(AGREEMENT)/lef.status: $(HANDOFF)/$(FLOW_DESIGN).lef $(VIEW_FINAL)/$(FLOW_DESIGN).def flow/$(FLOW_DESIGN).pins flow/view_agreement.tcl \
 		agreement-always
-	$(call agreement_run,$(AGREEMENT),lef,lef,$(call lef_settings,$(HANDOFF)/giglio_llc.lef,$(AGREEMENT)/lef.rpt))
+	$(call agreement_run,$(AGREEMENT),lef,lef,$(call lef_settings,$(HANDOFF)/$(FLOW_DESIGN).lef,$(AGREEMENT)/lef.rpt))
 
 # Every check runs, and the summary fails if any failed.
 handoff-agreement: $(AGREEMENT_CHECKS:%=$(AGREEMENT)/%.status)
@@ -230,17 +232,17 @@ handoff-agreement-selftest: $(SELFTEST_CASES:%=$(SELFTEST)/%.status)
 	$(call agreement_expect_failure,open_top_layers,^FAIL open_top_layers: no obstruction)
 	@echo "agreement checks: every bad input failed as it should"
 
-$(SELFTEST)/late_inputs.sdc: $(HANDOFF)/giglio_llc_func.sdc
+$(SELFTEST)/late_inputs.sdc: $(HANDOFF)/$(FLOW_DESIGN)_func.sdc
 	@mkdir -p $(@D)
 	awk '!done && /^set_input_delay -clock clk -max/ { $$5 += 100; done = 1 } { print }' $< > $@
 
 $(SELFTEST)/late_inputs.status: $(SELFTEST)/late_inputs.sdc agreement-always
 	$(call agreement_run,$(SELFTEST),late_inputs,flat,$(call flat_settings,slow,func,$<,$(SELFTEST)/late_inputs.tsv))
 
-$(SELFTEST)/wrong_corner_model.status: $(AGREEMENT)/flat_slow_func.status $(HANDOFF)/giglio_llc_fast.lib agreement-always
-	$(call agreement_run,$(SELFTEST),wrong_corner_model,model,$(call model_settings,slow,$(HANDOFF)/giglio_llc_func.sdc,$(HANDOFF)/giglio_llc_fast.lib,$(AGREEMENT)/flat_slow_func.tsv,$(SELFTEST)/wrong_corner_model.tsv))
+$(SELFTEST)/wrong_corner_model.status: $(AGREEMENT)/flat_slow_func.status $(HANDOFF)/$(FLOW_DESIGN)_fast.lib agreement-always
+	$(call agreement_run,$(SELFTEST),wrong_corner_model,model,$(call model_settings,slow,$(HANDOFF)/$(FLOW_DESIGN)_func.sdc,$(HANDOFF)/$(FLOW_DESIGN)_fast.lib,$(AGREEMENT)/flat_slow_func.tsv,$(SELFTEST)/wrong_corner_model.tsv))
 
-$(SELFTEST)/open_top_layers.lef: $(HANDOFF)/giglio_llc.lef
+$(SELFTEST)/open_top_layers.lef: $(HANDOFF)/$(FLOW_DESIGN).lef
 	@mkdir -p $(@D)
 	awk '/^  OBS/ { inside = 1 } inside && /^ *LAYER M[89] ;/ { skip = 2 } skip { skip--; next } { print }' $< > $@
 
@@ -263,8 +265,8 @@ RELEASE_SIGNOFF_THREADS := 4
 signoff: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
-	$(MAKE) released-layouts
 	$(MAKE) grade-handoff
+	$(MAKE) released-layouts
 	$(MAKE) -j2 signoff-main signoff-others
 
 # Two runs at a time, since each takes up to 20 GB: release 1.0 and then ECO 2 beside
@@ -277,7 +279,7 @@ signoff-others:
 	$(MAKE) -j1 eco-signoff
 	$(MAKE) -j1 grade-signoff
 
-# The three released layouts must come out byte for byte as in their release runs.
+# The four released layouts must come out byte for byte as in their release runs.
 RELEASED_SUMS := runs/released_layouts.sha256
 released-layouts:
 	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
@@ -351,7 +353,8 @@ ci-early: $(PLACED_DEF)
 
 ci-floorplan: flow-check
 
-# The two clock cases need a routed layout, so CI runs the others; make signoff runs all.
+# The three clock cases and the bus pin case need a routed layout, so CI runs the others;
+# make signoff runs all.
 ci-selftest:
 	$(MAKE) --no-print-directory check-own-selftest \
-		OWN_SELFTEST_CASES="$(filter-out slew_weak_buffer skew_weak_buffer,$(OWN_SELFTEST_CASES))"
+		OWN_SELFTEST_CASES="$(filter-out slew_weak_buffer skew_weak_buffer skew_macro_count bus_pin_moved,$(OWN_SELFTEST_CASES))"

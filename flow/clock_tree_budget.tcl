@@ -20,7 +20,7 @@ foreach pin $sinks {
         }
     }
     if {[llength $arrivals] == 0} {
-        utl::error FLW 950 "No clock arrival at [get_full_name $pin]."
+        utl::error FLW 967 "No clock arrival at [get_full_name $pin]."
     }
     set arrival [tcl::mathfunc::min {*}$arrivals]
     if {$arrival > $latest} {
@@ -31,9 +31,9 @@ foreach pin $sinks {
 
 set latest_ps [expr {$latest * [sta::time_ui_sta 1] * 1e12}]
 set budget_ps $::env(CTS_INSERTION_BUDGET_PS)
-utl::info FLW 948 [format "Latest of %d clk sinks: %.1f ps at %s, budget %s ps." \
+utl::info FLW 965 [format "Latest of %d clk sinks: %.1f ps at %s, budget %s ps." \
     [llength $sinks] $latest_ps $latest_pin $budget_ps]
 if {$latest_ps > $budget_ps} {
-    utl::error FLW 949 [format "The tree's insertion delay of %.1f ps at the slow corner is over its budget of %s ps." \
+    utl::error FLW 966 [format "The tree's insertion delay of %.1f ps at the slow corner is over its budget of %s ps." \
         $latest_ps $budget_ps]
 }

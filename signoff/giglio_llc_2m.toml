@@ -1,0 +1,58 @@
+# Giglio-LLC sign-off configuration of the 2 MB derivative, release 1.2's function at 16 ways
+include = "signoff/giglio_llc_2m.limits.toml"
+name = "giglio_llc_2m"
+design = "build/2m/design.json"
+patience = 3
+
+[files]
+synth = "build/2m/syn/giglio_llc_2m.v"
+def = "build/2m/flow/final/giglio_llc_2m.def"
+gds = "build/2m/flow/final/giglio_llc_2m.gds"
+
+# The release 1.2 final layout, whose pin order (the edge and order of every pin) the
+# derivative keeps
+[frozen]
+start = "build/eco2/flow/final/giglio_llc.def"
+keep = ["pin_order"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/giglio_llc_2m_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/giglio_llc_2m_shift.sdc"]
+
+# kit macros, with the plain-write models the bench uses
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["build/2m/tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["build/2m/tb/models/fakeram7_256x256.v"]
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and reaches only the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer is part of a chain and the reset is held inactive"
+
+# scan added in layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after global placement"
+
+# the block's workload
+[power]
+workload = "test=workload"
