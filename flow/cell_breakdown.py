@@ -7,7 +7,7 @@ import re
 import sys
 
 UNITS = [
-    (r"gen_way\[\d+\]\.u_slice\b", "way slices (12)"),
+    (r"gen_way\[\d+\]\.u_slice\b", "way slices"),
     (r"u_umon\.u_counters\b", "monitor hit counters"),
     (r"u_umon\.u_channel\b", "monitor channel and write-back"),
     (r"u_umon\.u_sram\b", "monitor channel and write-back"),
@@ -38,6 +38,8 @@ ADDED = [
     (r"^(rebuffer|load_slew|split|wire)\d+$", "timing and slew repeaters"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^remap\d+$", "logic rebuilt by timing repair"),
+    (r"^spare_\d+_", "spare cells"),
+    (r"^clock_gate_copy_\d+$", "clock gate copies"),
 ]
 
 OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
@@ -205,6 +207,10 @@ def main():
     if taps == 0:
         sys.exit(f"FAIL cell_breakdown: no taps in {args.layout}")
 
+    # The way slices are labelled with their number, 12 in the block and 16 in the 2 MB
+    # derivative.
+    ways = {match.group(1) for match in (re.match(r"gen_way\[(\d+)\]\.u_slice\b", name) for name in cells) if match}
+
     total_logic = sum(by_unit.values())
     total = total_logic + sum(kinds.values())
     with open(args.report, "w") as out:
@@ -213,7 +219,8 @@ def main():
         for kind, count in kinds.most_common():
             out.write(f"kind {kind.replace(' ', '_')} {count}\n")
         for unit, count in by_unit.most_common():
-            out.write(f"unit {unit.replace(' ', '_')} {count} registers {registers[unit]}\n")
+            label = f"{unit} ({len(ways)})" if unit == "way slices" else unit
+            out.write(f"unit {label.replace(' ', '_')} {count} registers {registers[unit]}\n")
         for end, count in hold_ends.most_common():
             out.write(f"hold {end.replace(' ', '_')} {count}\n")
         out.write(f"taps {taps}, not counted among placed cells\n")

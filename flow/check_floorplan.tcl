@@ -1,4 +1,4 @@
-# Floorplan and scan check of the placed giglio_llc
+# Floorplan and scan check of the placed giglio_llc or a derivative of it
 
 set failures 0
 set results {}
@@ -60,6 +60,32 @@ proc read_report {path patterns} {
 
 set number {(-?[0-9]+(?:\.[0-9]+)?)}
 set settings [read_report $::env(CHECK_SETTINGS) [list setting {^([A-Z_0-9]+): (.*)$}]]
+array set setting {}
+foreach line $settings {
+    set setting([lindex $line 1]) [string trim [lindex $line 2]]
+}
+
+# Way count, bus column and design name
+# Each comes from the settings, else from the environment, else the block's value. The
+# block's settings leave the way count and the bus column's pair empty.
+proc setting_or {name default} {
+    upvar #0 setting setting
+    if {[info exists setting($name)] && $setting($name) ne ""} {
+        return $setting($name)
+    }
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+        return [string trim $::env($name)]
+    }
+    return $default
+}
+set ways [setting_or TAG_WAYS 12]
+set bus_pair [setting_or BUS_COLUMN_PAIR 3]
+set design [setting_or DESIGN_NAME giglio_llc]
+if {![string is integer -strict $ways] || $ways < 4 || $ways % 2 || ![string is integer -strict $bus_pair] ||
+    $bus_pair < 1 || $bus_pair >= $ways / 2} {
+    result 0 settings "TAG_WAYS $ways and BUS_COLUMN_PAIR $bus_pair give no facing pairs with the bus column between two"
+    finish
+}
 set floorplan [read_report $::env(CHECK_REPORTS)/floorplan.rpt [list \
     die "^die_um $number $number\$" \
     core "^core_um $number $number $number $number\$" \
@@ -73,12 +99,8 @@ set chains [read_report $::env(CHECK_REPORTS)/scan_chains.rpt [list \
     chain {^chain ([0-9]+) clock (\S+) length ([0-9]+) in (\S+) out (\S+) end (INV|BUF)$} \
     flop {^flop ([0-9]+) ([0-9]+) (\S+)$}]]
 set pin_order [read_report $::env(CHECK_PIN_ORDER) [list pin "^(\\S+) (\[NSEW\]) (M\[0-9\]) $number\$"]]
-set generated_order [read_report $::env(CHECK_REPORTS)/giglio_llc.pins [list pin "^(\\S+) (\[NSEW\]) (M\[0-9\]) $number\$"]]
+set generated_order [read_report $::env(CHECK_REPORTS)/$design.pins [list pin "^(\\S+) (\[NSEW\]) (M\[0-9\]) $number\$"]]
 
-array set setting {}
-foreach line $settings {
-    set setting([lindex $line 1]) [string trim [lindex $line 2]]
-}
 foreach name {PLATFORM CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN
               FLOORPLAN_UTILIZATION DIE_AREA CORE_AREA SCAN_CHAINS_MAIN SCAN_CHAINS_BUS} {
     if {![info exists setting($name)]} {
@@ -133,8 +155,16 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-result [expr {abs($die_width / $die_height - 1.5) < 0.015}] outline \
-    [format "die %.3f x %.3f um, aspect %.3f, long edges north and south" $die_width $die_height [expr {$die_width / $die_height}]]
+# The block's die is 3:2. A derivative with more ways keeps the block's height of
+# 260.82 um, so that the bus pins on the west and east edges stay where the neighbours
+# have them, and only grows wider.
+if {$ways == 12} {
+    result [expr {abs($die_width / $die_height - 1.5) < 0.015}] outline \
+        [format "die %.3f x %.3f um, aspect %.3f, long edges north and south" $die_width $die_height [expr {$die_width / $die_height}]]
+} else {
+    result [expr {abs($die_height - 260.82) < 0.001 && $die_width > $die_height}] outline \
+        [format "die %.3f x %.3f um, the block's height, long edges north and south" $die_width $die_height]
+}
 # The die and core are the fixed figures of the settings, to the database unit.
 proc box_matches {box figures} {
     upvar #0 dbu dbu
@@ -200,9 +230,9 @@ foreach inst $macros {
     }
 }
 set tag [lsort -integer -index 0 $tag]
-result [expr {[llength $tag] == 12 && [llength $monitor] == 1 && [llength $macros] == 13}] macro_count \
+result [expr {[llength $tag] == $ways && [llength $monitor] == 1 && [llength $macros] == $ways + 1}] macro_count \
     "[llength $tag] tag macros, [llength $monitor] monitor macro, [llength $macros] macros"
-if {[llength $tag] != 12 || [llength $monitor] != 1} {
+if {[llength $tag] != $ways || [llength $monitor] != 1} {
     finish
 }
 set row_bottom [um [[[lindex $tag 0 1] getBBox] yMin]]
@@ -221,21 +251,26 @@ foreach entry $tag {
 result [expr {[llength $bad] == 0}] macro_orientation \
     [expr {[llength $bad] ? [join $bad ", "] : "even ways S, odd ways FS, one row from $row_bottom to $row_top um, fixed"}]
 set sorted [lsort -integer -index 1 $order]
-result [expr {[lmap entry $sorted {lindex $entry 0}] eq {0 1 2 3 4 5 6 7 8 9 10 11}}] macro_order "ways 0 to 11 from west to east"
+set last [expr {$ways - 1}]
+set west_to_east {}
+for {set way 0} {$way < $ways} {incr way} {
+    lappend west_to_east $way
+}
+result [expr {[lmap entry $sorted {lindex $entry 0}] eq $west_to_east}] macro_order "ways 0 to $last from west to east"
 
 # Gaps across the row: pair channels, bus column, monitor channel
+# Gap i lies east of way i. The bus column is the gap after pair BUS_COLUMN_PAIR.
 set gaps {}
-for {set i 0} {$i < 11} {incr i} {
+for {set i 0} {$i < $last} {incr i} {
     lappend gaps [um [expr {[lindex $sorted [expr {$i + 1}] 1] - [lindex $sorted $i 2]}]]
 }
+set bus_gap [expr {2 * $bus_pair - 1}]
 set channel_ok 1
-foreach i {0 2 4 6 8 10} {
-    if {abs([lindex $gaps $i] - 10.0) > 0.1} {
+for {set i 0} {$i < $last} {incr i} {
+    set gap [lindex $gaps $i]
+    if {$i % 2 == 0 && abs($gap - 10.0) > 0.1} {
         set channel_ok 0
-    }
-}
-foreach i {1 3 7 9} {
-    if {[lindex $gaps $i] < 0.0 || [lindex $gaps $i] > 0.1} {
+    } elseif {$i % 2 && $i != $bus_gap && ($gap < 0.0 || $gap > 0.1)} {
         set channel_ok 0
     }
 }
@@ -255,9 +290,10 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 result [expr {$overlaps == 0}] macro_overlap "$overlaps macros overlap another or leave the core"
-result [expr {abs([lindex $gaps 5] - 10.0) <= 0.1}] bus_column [format "%.2f um between ways 5 and 6" [lindex $gaps 5]]
+result [expr {abs([lindex $gaps $bus_gap] - 10.0) <= 0.1}] bus_column \
+    [format "%.2f um between ways %d and %d" [lindex $gaps $bus_gap] $bus_gap [expr {$bus_gap + 1}]]
 set monitor_box [$monitor getBBox]
-set monitor_gap [um [expr {[$monitor_box xMin] - [lindex $sorted 11 2]}]]
+set monitor_gap [um [expr {[$monitor_box xMin] - [lindex $sorted $last 2]}]]
 result [expr {[$monitor getOrient] in {R0 MX} && abs([um [$monitor_box yMax]] - $row_top) < 0.001 && $monitor_gap >= 19.9}] monitor \
     [format "%s, top at %.3f um, channel %.2f um, pins toward it" [$monitor getOrient] [um [$monitor_box yMax]] $monitor_gap]
 set north_band [expr {[um [$core yMax]] - $row_top}]
@@ -333,7 +369,7 @@ set members 0
 set outside {}
 foreach column $plan(column) {
     set name [lindex $column 0]
-    if {![regexp {^(way[0-9]|monitor)$} $name]} {
+    if {![regexp {^(way[0-9]+|monitor)$} $name]} {
         continue
     }
     set region [$block findRegion ${name}_channel]
@@ -358,8 +394,9 @@ foreach column $plan(column) {
     }
 }
 set planned_members [lindex $plan(fenced) 0 1]
-result [expr {$fences == 7 && $members == $planned_members && $members > 0 && [llength $outside] == 0}] channel_fences \
-    "$fences of 7 channel fences, $members of $planned_members registers, [llength $outside] outside their fence [lrange $outside 0 2]"
+set planned_fences [expr {$ways / 2 + 1}]
+result [expr {$fences == $planned_fences && $members == $planned_members && $members > 0 && [llength $outside] == 0}] channel_fences \
+    "$fences of $planned_fences channel fences, $members of $planned_members registers, [llength $outside] outside their fence [lrange $outside 0 2]"
 
 # Clock of a register, traced back through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -394,9 +431,13 @@ set region [$block findRegion bus_column]
 if {$region eq "NULL"} {
     result 0 bus_fence "no bus_column region"
 } else {
+    # Spare clusters, where the flow lays them before the chains, stand at a fixed pitch
+    # over every region, the bus column included, and their flops are on clk. They are
+    # counted apart, since they hold no function until an ECO uses them.
     set fence [lindex [$region getBoundaries] 0]
     set misplaced {}
     set intruders {}
+    set spares 0
     foreach inst $cells {
         set master [[$inst getMaster] getName]
         set box [$inst getBBox]
@@ -405,13 +446,15 @@ if {$region eq "NULL"} {
             set bus [expr {[clock_root [$inst findITerm CLK]] eq "bus_clk"}]
             if {$bus && !$in_fence} {
                 lappend misplaced [$inst getName]
+            } elseif {!$bus && $in_fence && [regexp {^spare_[0-9]+_} [$inst getName]]} {
+                incr spares
             } elseif {!$bus && $in_fence} {
                 lappend intruders [$inst getName]
             }
         }
     }
     result [expr {[llength $misplaced] == 0 && [llength $intruders] == 0}] bus_fence \
-        "[llength $misplaced] bus registers outside the bus column, [llength $intruders] clk registers inside it"
+        "[llength $misplaced] bus registers outside the bus column, [llength $intruders] clk registers inside it[expr {$spares ? ", $spares spare flops on clk in it" : ""}]"
 }
 
 # Taps: every cell within 30 um of a tap in the row under its centre, whose tap holds

@@ -1,7 +1,8 @@
 # Placed design against its constraints: endpoints, SDC objects, macros and supplies
 #
 # Inputs from the environment: CHECK_DB (a placed database), CHECK_SDC (the mode's SDC),
-# CHECK_LIBS (Liberty files of the slow corner), CHECK_NETLIST (netlist to write).
+# CHECK_LIBS (Liberty files of the slow corner), CHECK_NETLIST (netlist to write), and
+# TAG_WAYS where a derivative has other than the block's 12 tag macros.
 
 foreach name {CHECK_DB CHECK_SDC CHECK_LIBS CHECK_NETLIST} {
     if {![info exists ::env($name)]} {
@@ -79,8 +80,15 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 13} {
-    fail "[llength $macros] macros, 13 expected"
+# The tag macros and the monitor macro
+set ways 12
+if {[info exists ::env(TAG_WAYS)] && [string trim $::env(TAG_WAYS)] ne ""} {
+    set ways [string trim $::env(TAG_WAYS)]
+}
+if {![string is integer -strict $ways] || $ways < 1} {
+    fail "TAG_WAYS '$ways' is no way count"
+} elseif {[llength $macros] != $ways + 1} {
+    fail "[llength $macros] macros, [expr {$ways + 1}] expected"
 }
 foreach inst $macros {
     set name [$inst getName]

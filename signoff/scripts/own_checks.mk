@@ -347,7 +347,7 @@ $(OWN_SELFTEST)/floorplan_moved_die.status: $(PLACED_DEF) $(FLOW_BUILD)/settings
 		> $(OWN_SELFTEST)/floorplan_moved_die.settings
 	$(call own_expect_failure,floorplan_moved_die,FAIL die_fixed:, \
 		CHECK_DEF=$(PLACED_DEF) CHECK_REPORTS=$(REPORTS) CHECK_SETTINGS=$(OWN_SELFTEST)/floorplan_moved_die.settings \
-		CHECK_PIN_ORDER=$(FLOW_DIR)/giglio_llc.pins CHECK_OUT=$(OWN_SELFTEST)/floorplan_moved_die.rpt \
+		CHECK_PIN_ORDER=$(FLOW_DIR)/$(FLOW_DESIGN).pins CHECK_OUT=$(OWN_SELFTEST)/floorplan_moved_die.rpt \
 		$(OPENROAD_VIEW_EXE) -no_init -no_splash -exit $(FLOW_DIR)/check_floorplan.tcl)
 
 # The cell report on a netlist cut off before its end
