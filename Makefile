@@ -255,9 +255,10 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 # Whole sign-off: release 1.0 by the command, then the project's own scripts; ECO 1 and
 # ECO 2 the same way (eco/eco.mk, eco/eco2.mk). The layouts are built first, in order;
 # then release 1.0's sign-off runs beside those of the two ECOs, which follow each other,
-# since each run takes one core most of the time. The views' agreement runs come after
-# it (handoff-agreement, eco-handoff-agreement and eco2-handoff-agreement), since four
-# of their checks are listed misses.
+# since each run takes one core most of the time. The 2 MB derivative's layout and
+# sign-off come last and alone (derivative/derivative.mk). The views' agreement runs come
+# after it (handoff-agreement, eco-handoff-agreement and eco2-handoff-agreement), since
+# four of their checks are listed misses.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_THREADS := 4
@@ -268,6 +269,7 @@ signoff: handoff flow-reports
 	$(MAKE) grade-handoff
 	$(MAKE) released-layouts
 	$(MAKE) -j2 signoff-main signoff-others
+	$(MAKE) d2m-signoff
 
 # Two runs at a time, since each takes up to 20 GB: release 1.0 and then ECO 2 beside
 # ECO 1 and then the 1.0 GHz grade
@@ -309,7 +311,7 @@ signoff-ecos:
 	$(MAKE) -j1 eco2-signoff
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-2m ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -342,6 +344,11 @@ ci-eco2: eco2-sources
 # its own, since its function is release 1.2's.
 ci-1ghz: grade-sources
 	signoff run $(GRADE_CONFIG) --only lock,design --out build/ci/1ghz -j $(THREADS)
+
+# The 2 MB derivative: the patched copy's description and its 16-way testbench. Its
+# layout is not built here, since placing it from scratch takes too long for CI.
+ci-2m: d2m-sources
+	signoff run $(D2M_CONFIG) --only lock,design,bench --out build/ci/2m -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 

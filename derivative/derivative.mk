@@ -88,6 +88,26 @@ d2m-layout: $(D2M_DIR)/syn/$(D2M_TOP).v
 d2m-pins: d2m-floorplan
 	$(D2M_MAKE) flow-pins
 
+# Floorplan and scan check of the placed derivative, against its settings and its
+# committed pin order (flow/giglio_llc_2m.pins)
+.PHONY: d2m-flow-check
+d2m-flow-check: $(D2M_DIR)/syn/$(D2M_TOP).v
+	$(D2M_MAKE) flow-check
+
+# Start of the frozen pin order: release 1.2's final DEF under the derivative's name
+# Sign-off reads the start layout as a netlist with the configuration's top, so only the
+# DESIGN line changes.
+D2M_FROZEN_START := $(D2M_DIR)/frozen/release_1_2_as_$(D2M_TOP).def
+.PHONY: d2m-frozen-start
+d2m-frozen-start: $(D2M_FROZEN_START)
+
+$(D2M_FROZEN_START): $(ECO2_FINAL)/giglio_llc.def
+	@mkdir -p $(@D)
+	sed 's/^DESIGN giglio_llc ;$$/DESIGN $(D2M_TOP) ;/' $< > $@.new
+	@test "$$(grep -c '^DESIGN $(D2M_TOP) ;$$' $@.new)" = 1 || { echo "d2m-frozen-start: no DESIGN line renamed"; exit 1; }
+	@test "$$(diff $< $@.new | grep -c '^[<>]')" = 2 || { echo "d2m-frozen-start: more than the DESIGN line changed"; exit 1; }
+	mv $@.new $@
+
 # The project's own checks on the derivative's layout
 # The main clock reaches the 16 tag macros and the monitor macro.
 D2M_OWN = OWN_TOP=$(D2M_TOP) OWN_DIR=$(D2M_DIR)/own_checks OWN_DEF=$(D2M_FINAL)/$(D2M_TOP).def \
@@ -117,8 +137,10 @@ d2m-handoff-agreement: d2m-handoff
 	$(D2M_MAKE) $(D2M_VIEWS) handoff-agreement
 
 # Sign-off of the derivative, then the project's own checks and their bad inputs
-D2M_SIGNOFF_THREADS := 4
-d2m-signoff: d2m-handoff
+# It runs alone, after the released streams, since beside one of them it could pass the
+# machine's memory.
+D2M_SIGNOFF_THREADS := 8
+d2m-signoff: d2m-handoff d2m-frozen-start
 	signoff run $(D2M_CONFIG) -j $(D2M_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory d2m-own-all
 

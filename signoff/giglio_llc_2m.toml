@@ -10,9 +10,9 @@ def = "build/2m/flow/final/giglio_llc_2m.def"
 gds = "build/2m/flow/final/giglio_llc_2m.gds"
 
 # The release 1.2 final layout, whose pin order (the edge and order of every pin) the
-# derivative keeps
+# derivative keeps, with its DESIGN line renamed to the derivative's top
 [frozen]
-start = "build/eco2/flow/final/giglio_llc.def"
+start = "build/2m/frozen/release_1_2_as_giglio_llc_2m.def"
 keep = ["pin_order"]
 
 # modes
