@@ -56,3 +56,9 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 # the block's workload
 [power]
 workload = "test=workload"
+
+# outline at the starting utilization, fixed after the first full pass (specification,
+# Release 1.4, Outline): the die is 506.52 x 260.82 um
+[[goal]]
+figure = "die_area_um2"
+max = 132111
