@@ -29,6 +29,21 @@ giglio_llc_1ghz,setup_slack_ns,0.047464
 giglio_llc_1ghz,synth_cells,47802
 giglio_llc_1ghz,timed_endpoints,77574
 giglio_llc_1ghz,wire_length_um,1.03422e+06
+giglio_llc_2m,bench_bank_latency_clk,8
+giglio_llc_2m,bench_lookups_per_clk,0.75
+giglio_llc_2m,cell_area_um2,14809.8
+giglio_llc_2m,core_area_um2,128814
+giglio_llc_2m,die_area_um2,132111
+giglio_llc_2m,excepted_endpoints,4
+giglio_llc_2m,exceptions,5
+giglio_llc_2m,hold_slack_ns,0.00576
+giglio_llc_2m,max_delays_ns,8
+giglio_llc_2m,period_ns,1.111
+giglio_llc_2m,power_mw,107.399
+giglio_llc_2m,setup_slack_ns,0.120434
+giglio_llc_2m,synth_cells,59323
+giglio_llc_2m,timed_endpoints,95411
+giglio_llc_2m,wire_length_um,1.37284e+06
 giglio_llc_eco1,bench_bank_latency_clk,8
 giglio_llc_eco1,bench_lookups_per_clk,0.75
 giglio_llc_eco1,cell_area_um2,11609.4
