@@ -136,6 +136,10 @@ d2m-handoff: d2m-layout
 d2m-handoff-agreement: d2m-handoff
 	$(D2M_MAKE) $(D2M_VIEWS) handoff-agreement
 
+.PHONY: d2m-handoff-agreement-selftest
+d2m-handoff-agreement-selftest: d2m-handoff
+	$(D2M_MAKE) $(D2M_VIEWS) handoff-agreement-selftest
+
 # Sign-off of the derivative, then the project's own checks and their bad inputs
 # It runs alone, after the released streams, since beside one of them it could pass the
 # machine's memory.

@@ -5,9 +5,10 @@
 
 LEAKAGE_DIR ?= build/leakage
 LEAKAGE_OPENROAD ?= openroad -threads 1 -no_init
-LEAKAGE_LAYOUTS ?= release_1_2 release_1_3
+LEAKAGE_LAYOUTS ?= release_1_2 release_1_3 release_1_4
 LEAKAGE_DEF_release_1_2 ?= build/eco2/flow/final/giglio_llc.def
 LEAKAGE_DEF_release_1_3 ?= build/1ghz/flow/final/giglio_llc.def
+LEAKAGE_DEF_release_1_4 ?= build/2m/flow/final/giglio_llc_2m.def
 LEAKAGE_CORNERS := TT SS
 
 # The slow corner is synthesis's Liberty, and the typical one the same libraries at TT.
