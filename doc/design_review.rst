@@ -10,7 +10,8 @@ the plan was fixed for each. Rows 14 to 18 are cases found later by a
 second reading of the plan and the requirements, in which nothing was run. Rows 19 to 23
 concern release 1.2 (ECO 2), which adds the partition to ``ERR_LOG`` in metal only on the
 release 1.1 layout. Rows 24 to 28 concern release 1.3, the 1.0 GHz grade, a new layout of
-release 1.2's function on the same outline.
+release 1.2's function on the same outline. Rows 29 to 32 concern release 1.4, the 2 MB
+derivative ``giglio_llc_2m`` with 16 ways.
 
 Every fix below is part of the Giglio-LLC specification. A test named in the last column
 is a run of the top-level testbench (``+test=NAME``), and "runs:" names the run record in ``runs/``
@@ -302,3 +303,49 @@ project's own checks.
        Liberty model for each corner, each written in a session of its own, and its
        own trunk-layer report.
      - the grade's view agreement runs, at each corner
+   * - 29
+     - With 12 read as 16, ``ERR_LOG``'s way field [27:16] runs into the partition
+       field, so a parity error in way 14 alone from partition 0 reads back as
+       partition 4 with no way set, and one in way 15 sets only the valid bit.
+       ``FIXED`` keeps its enable at bit 4, so a fixed quota of 16 reads as an enabled
+       quota of 0.
+     - serious
+     - At 16 ways ``ERR_LOG`` holds its ways at [27:12], ``FIXED`` its enable at bit 5
+       with the quota in [4:0], and ``HITS`` fills 0x80 to 0xFF ("Giglio-LLC
+       interface, The 2 MB derivative").
+     - the derivative's bench, ``ways16_parity`` (way 15 alone and all 16 ways) and
+       ``ways16_quota`` (``FIXED`` = 16 among 13 to 16), against the model
+   * - 30
+     - The block's tree took 324.7 ps to its far corner. The derivative's far leaves
+       are about 57 um farther and its spare flops are on ``clk``, so the block's tree
+       scaled to the new outline lands at 355 to 370 ps, over the 350 ps limit, with
+       the clock slew near its 60 ps.
+     - serious
+     - The tree is budgeted for the new outline and the tree step stops above 335 ps
+       at SS with the spares in place. The block's builder settings read 400 ps there,
+       mostly behind clock gates whose registers stood at both ends of a way channel.
+       Such gates are copied so that each group of registers within 40 um has its own,
+       and the tree's buffers are SLVT.
+     - the derivative's tree step (run record "The 2 MB derivative"), and the
+       project's ``clock_skew``, ``clock_levels`` and ``clock_slew`` checks at both
+       corners
+   * - 31
+     - Two of the block's sign-off runs at a time peaked at 39.3 GB of 47 GB. The
+       derivative's run takes about 1.3 times the block's, so beside any released run
+       the pair reaches about 46 GB, and an out-of-memory kill would fail the
+       unattended ``make signoff``.
+     - serious
+     - The derivative's sign-off runs alone after the two released streams, unless its
+       recorded peak beside the largest released run stays under 40 GB.
+     - the fresh-clone ``make signoff`` of release 1.4 with each stream's peak memory
+   * - 32
+     - Release 1.2 closed with the monitor class at +58.7 ps and RAM to RC at +86.2 ps,
+       under V1's +105.5 ps, and the monitor logic moves east with its macro. With the
+       bus column at the centre of the row, the east side of the bus register has
+       about 287 um of wire.
+     - serious
+     - Every class is read against release 1.2's at placement, after the tree and
+       routed, the monitor, RAM to RC and V1 first, and the bus column stands between
+       ways 7 and 8, 14 um west of the die's centre.
+     - the timing-by-class table of run record "The 2 MB derivative", with the bus
+       class in it

@@ -307,6 +307,54 @@ For the chip:
   (the block: 82.3 mW at 1.111 ns), leakage 1.75 mW, and the block's own static drop
   7.6 mV (1.08%), so the chip's grid has 0.92% of the 2% left down to the M9 straps.
 
+Release 1.4 (the 2 MB derivative)
+---------------------------------
+
+Release 1.4 is a block of its own for the part with 2 MB slices: ``giglio_llc_2m``,
+release 1.2's function at 16 ways ("Giglio-LLC specification", Release 1.4). Its views
+come from its own layout and are named after it; ``make d2m-handoff`` writes them to
+``build/2m/handoff/``: the GDS, LEF abstract, scan-inserted netlist,
+``giglio_llc_2m_slow.lib`` and ``giglio_llc_2m_fast.lib`` (each written in a session
+with only its corner loaded), SPEF, the hand-off SDC of each mode at each corner, the
+pin order ``giglio_llc_2m.pins`` and the trunk-layer report. Every figure below comes
+from the derivative's sign-off of record (run record "The 2 MB derivative"). For the
+chip:
+
+- Outline: 506.52 x 260.82 um (die), core inset 2.16 um, against the block's 390.42 x
+  260.82 um. The height, the west and east edges and every bus pin are the block's:
+  the 2,304 ``bus_*`` pins stand at the block's offsets and layers (own check
+  ``bus_pins``), so the I/O fabric's neighbours take either block unchanged.
+- Pins on the north and south edges keep the block's order and edge (the sign-off
+  command's frozen check against release 1.2's layout) and are spread over the new
+  width: ``clk`` at 253.26 um from the west corner on the north edge, ``bus_clk`` at
+  239.00 um above the bus column. The places are in ``giglio_llc_2m.pins``.
+- Macros: 16 ``fakeram7_2048x39`` and one ``fakeram7_256x256``, 17 in all, every one on
+  ``clk``.
+- Ports, clocks, modes and port budgets are the block's.
+- Registers: ``ERR_LOG`` holds its ways at [27:12], ``FIXED`` its enable at bit 5 and the
+  quota in [4:0], ``QUOTA`` [4:0], and ``HITS`` fills 0x80 to 0xFF ("Giglio-LLC
+  interface", The 2 MB derivative). Firmware written for the block must read the way
+  count from the part and use these layouts; the other registers are unchanged.
+- Clocks: the mean ``clk`` arrival at the registers is 265.9 ps at SS, 206.0 ps at TT
+  and 175.0 ps at FF by the sign-off command (release 1.2: 291.0 ps at SS and 177.3 ps
+  at FF), so a chip that takes the derivative balances its tree to these figures, not
+  the block's. ``bus_clk`` reaches its registers at 140.5 ps (SS) and 95.1 ps (FF). Skew
+  over the ``clk`` sinks is 40.6 ps at SS and 26.6 ps at FF, the insertion delay
+  300.1 ps and 196.4 ps, and 99.3% of the trunks lie on M6 and M7. The tree's buffers
+  are SLVT, and 28 clock gates have 33 copies that synthesis did not write.
+- Timing: setup slack +120.4 ps at SS and hold +5.8 ps at FF. The tightest hold is on
+  the ``req_flit`` inputs (``req_flit[27]`` into the request's last-tag register), so the
+  mesh stop must keep the block's minimum delay of 0 there.
+- Scan: 16 chains of 17,992 flops, 202 of them spare flops in the spare clusters on
+  ``clk``; the longest chain holds 1,203 flops. Test patterns are made for the
+  derivative's own netlist.
+- Power: 107.4 mW at the typical corner on the block's workload (the block: 82.3 mW), of
+  which the 17 macros take 70.9 mW. Leakage is 2.36 mW at TT by the sign-off command,
+  and 2.34 mW at TT and 3.27 mW at SS by ``make leakage`` (SLVT 0.82 mW of it at SS). The
+  static drop for the IR limits (1.5 mW for each tag macro, 3 mW for the monitor, 27 mW
+  of macros in all) is 8.6 mV (1.22%), so the chip's grid has 0.78% of the 2% left down
+  to the M9 straps.
+
 What was not checked
 --------------------
 

@@ -1172,6 +1172,182 @@ spares. Leaf clusters of at most 50 um bring the mean to 1.7 ps of release 1.2's
 record "The 1.0 GHz grade" gives the trials). The project's ``clock_arrival`` check compares the grade with release
 1.2, both measured by the same script on the same extraction.
 
+Release 1.4: the 2 MB derivative
+--------------------------------
+
+The chip family adds a part with 2 MB slices. Its slice keeps the 2,048 sets and the
+30-bit tag and grows from 12 to 16 ways. That part is a block of its own,
+``giglio_llc_2m``, with release 1.2's function at 16 ways, laid out and signed off at the
+block's targets at 900 MHz. Its ports, clocks, modes and port budgets are the block's,
+so the chip connects either block the same way. Releases 1.0 to 1.3 stay as they are.
+
+The derivative's RTL, reference model and testbench are patches of their own, applied
+after ECO 2's in the build copy ``build/2m/``, as the ECOs are, so the released files
+stay byte for byte. The RTL patch makes the way count a parameter and sets it to 16, and
+renames the top module. The layout uses the block's scripts with the derivative's
+settings file, and where a released script takes a derivative's value, its default is
+the block's.
+
+What changes at 16 ways
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===============================  ===============================  ===============================
+Item                             Block                            Derivative
+===============================  ===============================  ===============================
+ways, capacity                   12, 1.5 MB                       16, 2 MB
+tag macros                       12 ``fakeram7_2048x39``          16, the same word
+monitor word                     12 x (partial tag 16, recency    16 x (partial tag 10, recency
+                                 4, valid 1) + 4 parity bits      4, valid 1) + 16 parity bits
+hit counters and snapshot        8 x 12 of 16 bits                8 x 16 of 16 bits
+age buffers                      12 ways x 4 entries              16 ways x 4 entries
+quotas                           0 to 12, sum 12                  0 to 16, sum 16
+allocator run, at most           1,152 compares, about 1,300      2,048 compares, about 2,250
+                                 clocks                           clocks
+aging step                       writes 12 ways                   writes 16 ways
+===============================  ===============================  ===============================
+
+The replacement rules, the age rules, the same-set hold, forwarding and the monitor's
+update rule are the block's with 12 read as 16, and the register fields that 16 ways do
+not fit are laid out again in "Giglio-LLC interface, The 2 MB derivative". The request
+queue keeps 8 entries, since the pipeline's depth and the credit loop to the mesh stop do
+not change with the way count.
+
+The monitor word holds 16 slots of 15 bits, with one even-parity bit for each slot. The
+partial tag is the tag's low 10 bits, so two tags that agree there alias, one line in
+1,024, and about 1.6% of sampled lookups can count a false hit. The reference model
+keeps the partial tags exactly as the hardware does, so the testbench still checks every
+counter. A shadow entry with any slot failing parity is treated as empty, as in the
+block.
+
+The allocator's longest run has at most 16 rounds of 8 partitions x 16 values of k, or
+2,048 compares, and with each round's overhead it takes about 2,250 clocks. That is well
+inside the shortest epoch of 4,096 clocks, so a run still always ends before the next
+epoch end.
+
+Size
+~~~~
+
+The plan put the derivative at about 62,500 cells on the block's planning basis, its
+50,000 with the way-proportional units scaled by 16/12. The first synthesis of the full
+16-way RTL gave 59,282 cells, 17,689 flops and 9,590 um2 of cells, and the planned size is
+corrected to that count. The RTL of the first full pass gives 59,323 cells and 17,790
+flops (the allocator's compare loop registers its products one clock ahead, about 100
+flops). The limits allow 125,000 cells.
+
+Outline
+~~~~~~~
+
+The derivative keeps the block's height and its west and east edges, so every bus pin
+stands at the block's place and the I/O fabric's neighbours take either block. The width
+follows the block's rule of 53% starting utilization (cells, taps and macros over the
+core) on the first netlist:
+
+    C = 10,880.4 um2 (scan flops in place),  T = 342.0 um2,  M = 16 x 20.33 x 166.6 + 33.25 x 84.0 = 56,984.6 um2
+    A = 68,207.0 / 0.53 = 128,692 um2,  core width 128,692 / 256.50 = 501.72 -> 502.20 um
+
+=================  ======================================  ==========
+Outline            Corners (um)                            Area (um2)
+=================  ======================================  ==========
+die                (0, 0) to (506.52, 260.82)              132,110
+core               (2.16, 2.16) to (504.36, 258.66)        128,826
+=================  ======================================  ==========
+
+The floorplan script counts 52.95% and the project's utilization check 53.8% on the first
+netlist, the same as the block's 53.7%. The outline is about 1.9:1 with the long edges
+north and south.
+
+The macro row keeps the block's plan along the data flow. The 16 tag macros stand in 8
+facing pairs with their read data toward the north band, the monitor macro closes the row
+at the east end behind its 20 um channel, and the bus column stands between ways 7 and 8,
+at 234.0 to 244.0 um. The column stays west of the die's centre, so that ``bus_clk`` keeps
+its place in the block's north-edge pin order, and the row moves 12 um east to bring the
+column toward the centre. The bus registers then have about 239 um of wire to the west
+pins and 268 um to the east ones, against 190 um in the block, with repeaters in the
+eight way channels.
+
+========================  =========
+Across the row            um
+========================  =========
+16 tag macros             325.3
+monitor macro             33.3
+8 way channels x 10       80.0
+monitor channel           20.0
+bus column                10.0
+Total                     468.5
+========================  =========
+
+The north and south pins keep their order and edge and are spread over the new width,
+with ``clk`` at the centre of the north edge. The derivative's pin order is generated
+from the block's (``flow/giglio_llc_2m.pins``).
+
+Timing
+~~~~~~
+
+The stage budget is the block's 880 ps. The far channel is about 250 um from the centre
+of the north band, against about 190 um in the block, so the IS wire to the far channel
+bottoms and the RC-to-V1 wire from the far channel tops grow by about a third, and the
+monitor logic moves east with its macro. The V1 cone gains four ways and a count bit. The
+RTL counts each partition's ways as one sum of single bits with the complement of its
+quota folded in, and picks the requester's quota test by its partition only at the end,
+so the 16-way cone synthesizes about 20 ps shallower than the block's 12-way one. The
+allocator's compare loop held two 20 x 5 multiplies, 40 to 60 ps deeper than the block's
+at 16 ways, so its four possible products are registered a clock ahead and the loop only
+picks a pair. Run record "The 2 MB derivative" reads every path class against release
+1.2's at placement, after the tree and routed. No placement lever was needed, and every
+class keeps more slack routed than in release 1.2.
+
+Clock tree
+~~~~~~~~~~
+
+The block's tree scaled to the 506 um outline lands at 355 to 370 ps, over the 350 ps
+limit, so the tree is budgeted for the derivative before layout. The tree step stops
+with an error when its latest ``clk`` sink at SS is later than 335 ps, with the spares in
+place, by the flow's estimate, which read 20 to 25 ps above the routed tree in every
+layout so far.
+
+With the block's builder settings the tree step read 400 ps. Its latest sinks were
+behind clock gates whose registers stood at both ends of a way channel (an age-buffer
+entry whose set bits lie by the address pins at the bottom and whose word bits lie by the
+read data at the top). The builder ran a branch the length of the channel behind each
+such gate, two to four levels deep, and then balanced the rest of the tree to it. Three
+changes bring the tree step to 325.6 ps:
+
+- each clock gate whose registers lie more than 40 um apart is copied before the tree is
+  built, one copy for each group of registers within 40 um, placed at the group's centre
+  with the gate's clock, enable and test enable (33 copies of 28 gates),
+- the trunk and leaf buffers are SLVT (``BUFx16f`` and ``BUFx12f``), which cuts each
+  level by about 15%, and
+- leaf clusters span 40 um at most.
+
+The SRAM clock buffers stay LVT and the clock gates RVT, as in the block. Routed, the
+tree meets its limits at both corners:
+
+=====================================  ========  =====================  ===================
+Level                                  Budget    Latest register        Latest macro
+                                                 (behind a gate)
+=====================================  ========  =====================  ===================
+root buffer, with the wire from        35 ps     28.4 ps                28.4 ps
+``clk``
+trunks (6 levels on M6 and M7)         175 ps    162.1 ps               162.1 ps
+last level                             35 ps     22.5 ps                61.0 ps (two)
+SRAM clock buffer                      50 ps                            47.4 ps
+clock gate                             45 ps     43.4 ps
+branch behind the gate                 50 ps     43.7 ps
+Total                                  340 ps    300.1 ps               298.9 ps
+=====================================  ========  =====================  ===================
+
+Freeze and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The derivative's first full pass (chains, tree, routing, GDS and a sign-off run in both
+modes) ran at 16:42 on 2026-12-25, and its RTL patch was then frozen as of commit
+``ee36be3``; a later change needs a reason from a report, a review or a failing test.
+The outline then became a goal of the configuration (``die_area_um2`` at most
+132,111 um2). The targets are the block's (next section), with the cells' ceiling at
+125,000 and the tree step's budget above. The derivative's own checks are the block's,
+with 17 macro clock sinks expected and every west and east pin held to the block's
+pin-order file (``bus_pins``).
+
 Targets
 -------
 

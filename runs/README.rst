@@ -55,6 +55,12 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 11:34  015ed42 ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_3
 12-25 11:34  015ed42 ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_3
 12-25 11:34  015ed42 grade, fresh     sign-off     +47.5   0        +4.9   0         0    11,706   release_1_3
+12-25 15:17  2 MB RTL v1             synthesis    --      --       --     --        --   9,590    2m_derivative
+12-25 15:24  2 MB run 1, RTL v1      global pl.   -34.6   -210     --     --        --   --       2m_derivative
+12-25 15:42  2 MB run 1, grade tree  routed       +111.4  0        +8.2   0         --   --       2m_derivative
+12-25 16:26  2 MB run 2, 50 um       clock tree   --      --       --     --        --   --       2m_derivative
+12-25 16:42  2 MB run 3, 40 um       routed       +117.4  0        +4.8   0         0    --       2m_derivative
+12-25 17:21  2861894 2 MB, record    sign-off     +120.4  0        +5.8   0         0    14,810   2m_derivative
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
