@@ -344,7 +344,9 @@ chip:
   are SLVT, and 28 clock gates have 33 copies that synthesis did not write.
 - Timing: setup slack +120.4 ps at SS and hold +5.8 ps at FF. The tightest hold is on
   the ``req_flit`` inputs (``req_flit[27]`` into the request's last-tag register), so the
-  mesh stop must keep the block's minimum delay of 0 there.
+  mesh stop must keep the block's minimum delay of 0 there. The slow timing model gives
+  ``req_valid`` 5.2 ps less hold slack than the flat views, which is safe for the chip;
+  the fast model and every other port agree within 5 ps.
 - Scan: 16 chains of 17,992 flops, 202 of them spare flops in the spare clusters on
   ``clk``; the longest chain holds 1,203 flops. Test patterns are made for the
   derivative's own netlist.

@@ -157,5 +157,21 @@ From a fresh clone of ``2861894`` (empty build folder), ``make d2m-layout THREAD
 took 3 min 17 s, read 325.6 ps at the tree step, and gave a final DEF and netlist
 identical to the record run's (sha256 ``910f5ac6...`` and ``af6aef7e...``).
 
+Hand-off views
+--------------
+
+``make d2m-handoff`` wrote the derivative's views from the layout of record, and
+``make d2m-handoff-agreement`` held them to the record run. The flat netlist, SPEF and
+SDC give the sign-off's worst slacks to the picosecond in both modes at both corners
+(setup 120.434 ps and hold 24.012 ps at SS, hold 5.760 ps at FF), the fast timing model
+and the LEF abstract pass, and the slow model misses in both modes::
+
+    FAIL model_slow_func: req_valid hold 72.127 ps in the model, 77.347 ps flat, more than 5.0 ps apart
+
+as the 1.0 GHz grade's did at 5.9 ps. The model is 5.2 ps pessimistic there, which is
+safe for the chip, and the two checks stay as listed misses. The three bad inputs
+(late inputs, a model of the wrong corner, open top layers in the LEF) fail as they
+should.
+
 Not run yet: the one ``make signoff`` of all five configurations from a fresh clone, with
 each stream's peak memory.
