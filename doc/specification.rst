@@ -1280,6 +1280,18 @@ The north and south pins keep their order and edge and are spread over the new w
 with ``clk`` at the centre of the north edge. The derivative's pin order is generated
 from the block's (``flow/giglio_llc_2m.pins``).
 
+Spare cells
+~~~~~~~~~~~
+
+The spare clusters are laid as in release 1.3, after global placement and before the
+scan chains and the clock tree, with their flops on ``clk`` inside the clusters. The
+40 um pitch and the cluster mix are the block's, so the inventory follows the area: 101
+clusters of 16 cells (1,616 cells, 202 spare flops on ``clk``, none on ``bus_clk`` or
+behind a clock gate) against the grade's 82. The north band holds 26 clusters, the south
+band 13, each way channel and the bus column 5, and the west strip, the monitor channel,
+the east strip and the area below the monitor the rest. Every standard-cell site of the
+final layout lies within 38.5 um (Manhattan) of a spare flop (``flow/spare_reach.py``).
+
 Timing
 ~~~~~~
 

@@ -149,6 +149,10 @@ trunks 99.3% on M6 and M7, SLVT 5.8%, starting utilization 53.9%, 2,304 bus pins
 block's places, 16 chains of 17,992 flops shifted, no unknown control output in 4,000
 cycles), and their 15 bad inputs failed as they should.
 
+The spare clusters: 101 at the block's 40 um pitch, 1,616 cells with 202 spare flops on
+``clk``; the farthest site from a spare flop is 38.5 um (``flow/spare_reach.py`` on the
+final DEF).
+
 Leakage by ``make leakage``: 2.34 mW at TT and 3.27 mW at SS, with RVT 0.16, LVT 0.11,
 SLVT 0.82 and the macros 2.19 mW at SS. The SLVT share comes mostly from the tree's
 buffers.
