@@ -142,6 +142,11 @@ mutants                                   30 of 30 and 19 of 20 control mutants 
 mean clk arrival, SS, TT, FF              265.9, 206.0, 175.0 ps
 ========================================  ======================================================
 
+The one surviving control mutant is the block's mutant 104 again: ``way_slice.v`` line
+440, the ``issue_fill`` condition of the head's blocker clear stuck at 1, in way 2. The
+block's proof by model checking (``make mutant-proofs``) settles it on the block's way
+slice and drivers; it was not rerun at 16 ways.
+
 The machine's memory in use peaked at 30,051 MiB (29.3 GiB) during the record run, with the own checks
 running beside it (``free``, every 10 s). The own checks on the same layout passed 17 of
 17 (skew 40.6 and 26.6 ps, insertion 300.1 and 196.4 ps, clock slew 52.6 and 44.5 ps,
