@@ -351,7 +351,8 @@ chip:
   ``clk``; the longest chain holds 1,203 flops. Test patterns are made for the
   derivative's own netlist.
 - Power: 107.4 mW at the typical corner on the block's workload (the block: 82.3 mW), of
-  which the 17 macros take 70.9 mW. Leakage is 2.36 mW at TT by the sign-off command,
+  which the 17 macros take 70.9 mW. The cells are 87.4% RVT, 6.7% LVT and 5.8% SLVT.
+  Leakage is 2.36 mW at TT by the sign-off command,
   and 2.34 mW at TT and 3.27 mW at SS by ``make leakage`` (SLVT 0.82 mW of it at SS). The
   static drop for the IR limits (1.5 mW for each tag macro, 3 mW for the monitor, 27 mW
   of macros in all) is 8.6 mV (1.22%), so the chip's grid has 0.78% of the 2% left down

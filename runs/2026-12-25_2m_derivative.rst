@@ -48,7 +48,8 @@ configuration  +59.0             +62.3           +217.0         +241.7
 =============  ================  ==============  =============  ==============
 
 Every class met 1.111 ns at placement, the worst at +52.7 ps (monitor), so no placement
-lever, no SLVT by slack and no further RTL change was needed. The bus is the one class
+lever, no SLVT by slack and no further RTL change was needed. The routed layout left no
+setup or hold violation, so the scripted ECO stage had nothing to fix. The bus is the one class
 below release 1.2 routed: the column stands between ways 7 and 8, and the longer side of
 the bus register has about 268 um of wire against 190 um in the block. The worst routed
 paths are ``rsp_credit`` into the response credits (mesh ports), the bus register's east
