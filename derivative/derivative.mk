@@ -140,13 +140,15 @@ d2m-handoff-agreement: d2m-handoff
 d2m-handoff-agreement-selftest: d2m-handoff
 	$(D2M_MAKE) $(D2M_VIEWS) handoff-agreement-selftest
 
-# Sign-off of the derivative, then the project's own checks and their bad inputs
+# Sign-off of the derivative, then the project's own checks, their bad inputs and the
+# proofs of the mutant that no test can catch
 # It runs alone, after the released streams, since beside one of them it could pass the
 # machine's memory.
 D2M_SIGNOFF_THREADS := 8
 d2m-signoff: d2m-handoff d2m-frozen-start
 	signoff run $(D2M_CONFIG) -j $(D2M_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory d2m-own-all
+	$(MAKE) --no-print-directory mutant-proofs-2m
 
 # Worst setup slack by path class at the slow corner: the derivative at global placement
 # (ideal clocks), and, once they exist, after the tree and routed, beside release 1.0's

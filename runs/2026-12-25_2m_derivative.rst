@@ -145,8 +145,11 @@ mean clk arrival, SS, TT, FF              265.9, 206.0, 175.0 ps
 
 The one surviving control mutant is the block's mutant 104 again: ``way_slice.v`` line
 440, the ``issue_fill`` condition of the head's blocker clear stuck at 1, in way 2. The
-block's proof by model checking (``make mutant-proofs``) settles it on the block's way
-slice and drivers; it was not rerun at 16 ways.
+block's proof by model checking runs on the derivative's copy with its 16-way fill buffer
+(``make mutant-proofs-2m``): the change is proved equivalent at way 2 (58.7 s) and at
+way 7 (60.4 s), and at way 15 in one run outside the target's list; the rule that clears
+every bit proves, and the rule that never clears one fails in frame 15 as it must. A
+wrapper of the wrong width stops the proof before the model checker.
 
 The machine's memory in use peaked at 30,051 MiB (29.3 GiB) during the record run, with the own checks
 running beside it (``free``, every 10 s). The own checks on the same layout passed 17 of

@@ -1,51 +1,54 @@
 // One way slice with the real logic that drives its slot and fill inputs. Every other input
 // of the slice is a port here, and fill_form can rise only with a lookup in V1, as in the block.
 // With FREE_INIT set, initialization may end in any cycle (init_start) and init_set is free,
-// which includes the real sequence and spares a proof its 2,048 cycles.
+// which includes the real sequence and spares a proof its 2,048 cycles. WAYS is the width
+// of the fill masks and must match the fill buffer's own (12 in the block, 16 in the 2 MB
+// derivative, whose fill buffer has a parameter of that name).
 module way_slice_unit #(
     parameter WAY = 2,
+    parameter WAYS = 12,
     parameter FREE_INIT = 0
 ) (
-    input         clk,
-    input         rst,
-    input         scan_en,
-    input         init_start,
-    input  [10:0] init_free_set,
+    input             clk,
+    input             rst,
+    input             scan_en,
+    input             init_start,
+    input  [10:0]     init_free_set,
 
-    input         cand_valid,
-    input  [3:0]  cand_op,
-    input  [2:0]  cand_part,
-    input  [7:0]  cand_txn,
-    input  [40:0] cand_payload,
-    input         cand_same_set1,
-    input         cand_same_set2,
-    input         cand_same_line1,
-    input         cand_same_line2,
-    input         config_idle,
-    input         config_ready,
-    input         response_sent,
-    input         bank_taken,
-    input         bank_released,
+    input             cand_valid,
+    input  [3:0]      cand_op,
+    input  [2:0]      cand_part,
+    input  [7:0]      cand_txn,
+    input  [40:0]     cand_payload,
+    input             cand_same_set1,
+    input             cand_same_set2,
+    input             cand_same_line1,
+    input             cand_same_line2,
+    input             config_idle,
+    input             config_ready,
+    input             response_sent,
+    input             bank_taken,
+    input             bank_released,
 
-    input         form,
-    input  [11:0] fill_mask,
-    input         alloc_way,
-    input  [38:0] new_line,
-    input         error_inject,
-    input         aging,
-    input  [1:0]  aging_base,
-    input         state_write_way,
-    input         state_invalidate,
-    input         age_entry_way,
+    input             form,
+    input  [WAYS-1:0] fill_mask,
+    input             alloc_way,
+    input  [38:0]     new_line,
+    input             error_inject,
+    input             aging,
+    input  [1:0]      aging_base,
+    input             state_write_way,
+    input             state_invalidate,
+    input             age_entry_way,
 
-    output        read_valid,
-    output [2:0]  read_owner,
-    output [1:0]  read_age,
-    output [1:0]  read_state,
-    output        read_hit,
-    output        held_parity_error,
-    output        age_full,
-    output [29:0] v1_tag
+    output            read_valid,
+    output [2:0]      read_owner,
+    output [1:0]      read_age,
+    output [1:0]      read_state,
+    output            read_hit,
+    output            held_parity_error,
+    output            age_full,
+    output [29:0]     v1_tag
 );
 
     localparam FILL_DEPTH = 5;
@@ -90,7 +93,7 @@ module way_slice_unit #(
     wire [FILL_DEPTH-1:0] fill_tail;
     wire [FILL_DEPTH-1:0] fill_head;
     wire [10:0]           fill_head_set;
-    wire [11:0]           fill_head_mask;
+    wire [WAYS-1:0]       fill_head_mask;
     wire                  fill_empty;
     wire [FILL_DEPTH-1:0] fill_valid;
     wire [FILL_DEPTH-1:0] fill_match_is;
