@@ -170,6 +170,21 @@ From a fresh clone of ``2861894`` (empty build folder), ``make d2m-layout THREAD
 took 3 min 17 s, read 325.6 ps at the tree step, and gave a final DEF and netlist
 identical to the record run's (sha256 ``910f5ac6...`` and ``af6aef7e...``).
 
+From a fresh clone of ``98d003b`` (empty build folder), the layout part of ``make
+signoff`` ran unattended at THREADS=8 from 18:15:53 to 19:00:12: ``make handoff
+flow-reports``, ``eco-handoff``, ``eco2-handoff eco2-timing``, ``grade-handoff``,
+``released-layouts`` and ``d2m-layout``. With the scripts changed for the derivative,
+all eight released checksums matched::
+
+    build/flow/final/giglio_llc.def: OK
+    build/eco1/flow/final/giglio_llc.def: OK
+    build/eco2/flow/final/giglio_llc.def: OK
+    build/1ghz/flow/final/giglio_llc.def: OK
+    ok    released_changed_digit: build/eco2/flow/final/giglio_llc.def: FAILED
+
+(the netlists too), and the derivative's DEF and netlist were again identical to the
+record run's.
+
 Hand-off views
 --------------
 
@@ -186,5 +201,5 @@ safe for the chip, and the two checks stay as listed misses. The three bad input
 (late inputs, a model of the wrong corner, open top layers in the LEF) fail as they
 should.
 
-Not run yet: the one ``make signoff`` of all five configurations from a fresh clone, with
-each stream's peak memory.
+Not run yet: the sign-off part of the one ``make signoff`` of all five configurations
+from a fresh clone, with each stream's peak memory.
