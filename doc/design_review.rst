@@ -322,9 +322,9 @@ project's own checks.
        the clock slew near its 60 ps.
      - serious
      - The tree is budgeted for the new outline and the tree step stops above 335 ps
-       at SS with the spares in place. The block's builder settings read 400 ps there,
-       mostly behind clock gates whose registers stood at both ends of a way channel.
-       Such gates are copied so that each group of registers within 40 um has its own,
+       at SS with the spares in place. The 1.0 GHz grade's builder settings read 400 ps
+       there (the block's 419 ps), mostly behind clock gates whose registers stood at
+       both ends of a way channel. Such gates are copied so that each group of registers within 40 um has its own,
        and the tree's buffers are SLVT.
      - the derivative's tree step (run record "The 2 MB derivative"), and the
        project's ``clock_skew``, ``clock_levels`` and ``clock_slew`` checks at both

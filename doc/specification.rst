@@ -1317,7 +1317,8 @@ with an error when its latest ``clk`` sink at SS is later than 335 ps, with the 
 place, by the flow's estimate, which read 20 to 25 ps above the routed tree in every
 layout so far.
 
-With the block's builder settings the tree step read 400 ps. Its latest sinks were
+With the 1.0 GHz grade's builder settings the tree step read 400 ps (the block's, 419
+ps). Its latest sinks were
 behind clock gates whose registers stood at both ends of a way channel (an age-buffer
 entry whose set bits lie by the address pins at the bottom and whose word bits lie by the
 read data at the top). The builder ran a branch the length of the channel behind each

@@ -42,7 +42,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place_2m.tcl
 
 # Clock tree
 # The tree step must reach every clk sink within 335 ps at the slow corner, with the spares
-# in place, and stops otherwise. The block's builder settings reached 400 ps here: the
+# in place, and stops otherwise. The grade's builder settings reached 400 ps here: the
 # outline is wider, and clock gates whose registers stand at both ends of a way channel
 # got two to four levels behind them. The gates are copied so that each group of their
 # registers within 40 um has a gate of its own, the trunk and leaf buffers are SLVT, and
