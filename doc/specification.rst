@@ -1219,6 +1219,10 @@ keeps the partial tags exactly as the hardware does, so the testbench still chec
 counter. A shadow entry with any slot failing parity is treated as empty, as in the
 block.
 
+The pipeline's Murphi model takes the way count as a constant, and ``make model-2m``
+reruns it at the sizes where the way count enters its rules: every way valid with a
+quota of all ways, two partitions over three ways, and a shadow entry of four slots.
+
 The allocator's longest run has at most 16 rounds of 8 partitions x 16 values of k, or
 2,048 compares, and with each round's overhead it takes about 2,250 clocks. That is well
 inside the shortest epoch of 4,096 clocks, so a run still always ends before the next

@@ -29,6 +29,27 @@ The RTL then registered the four possible products a clock ahead (about 100 flop
 1,200 cells more; 59,323 cells), and V1's counts became one sum of single bits per
 partition with the quota's complement folded in. That RTL is the one laid out below.
 
+Murphi model
+------------
+
+The pipeline's Murphi model takes the way count as ``WAY_COUNT``, every partition's quota
+as the way count after reset, the aging step over every way and the shadow entry's slots
+by the way count. ``make model-2m`` reruns it at three sizes where those enter, each under
+the five-minute limit, 4 threads:
+
+==========================================  ==========  ======  ===============
+Size                                        States      Time    Result
+==========================================  ==========  ======  ===============
+4 ways, 5 tags, every way valid             1,443,950   53 s    No error found
+3 ways, 4 tags, 2 partitions of quota 3     4,216,779   160 s   No error found
+shadow entry of 4 slots, 5 tags             563,031     15 s    No error found
+==========================================  ==========  ======  ===============
+
+The released sizes kept their state counts. The bad input, a V2 result not forwarded to
+the next lookup for the last way, fails at the first size with "lookup saw words out of
+request order". The sizes for 16 ways use ``WR`` requests only, and the first two leave
+sampling out.
+
 Timing by path class
 --------------------
 
