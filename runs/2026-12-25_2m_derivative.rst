@@ -222,5 +222,19 @@ safe for the chip, and the two checks stay as listed misses. The three bad input
 (late inputs, a model of the wrong corner, open top layers in the LEF) fail as they
 should.
 
-Not run yet: the sign-off part of the one ``make signoff`` of all five configurations
-from a fresh clone, with each stream's peak memory.
+In the same clone, ``make d2m-signoff THREADS=8`` then ran from 19:03:31 to 19:59:49,
+exit status 0: the derivative's views, the frozen start, the sign-off and the own checks
+with their bad inputs::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS giglio_llc_2m: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+17 of 17 own checks passed and the 15 bad inputs failed as they should. By
+``runs/memory_by_stream.sh`` (every 15 s) the derivative's processes peaked at 26,297 MiB
+of resident memory, with 27,422 MiB of the machine in use, at 19:22:33 during the timing
+audits. Beside a released run (about 20 GB, half of the 39.3 GB that two took in release
+1.3's run) that would pass 40 GB, so the
+derivative's sign-off stays alone after the released streams.
+
+Not run yet: the released configurations' sign-off in the one ``make signoff`` of all
+five configurations from a fresh clone, with each stream's peak memory.

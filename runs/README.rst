@@ -61,6 +61,7 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 16:26  2 MB run 2, 50 um       clock tree   --      --       --     --        --   --       2m_derivative
 12-25 16:42  2 MB run 3, 40 um       routed       +117.4  0        +4.8   0         0    --       2m_derivative
 12-25 17:21  2861894 2 MB, record    sign-off     +120.4  0        +5.8   0         0    14,810   2m_derivative
+12-25 19:03  98d003b 2 MB, fresh     sign-off     +120.4  0        +5.8   0         0    14,810   2m_derivative
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
