@@ -338,6 +338,8 @@ project's own checks.
      - The derivative's sign-off runs alone after the two released streams, unless its
        recorded peak beside the largest released run stays under 40 GB.
      - the fresh-clone ``make signoff`` of release 1.4 with each stream's peak memory
+       (run record "Release 1.4 sign-off from a fresh clone": the derivative 24,004 MiB,
+       the largest released stream 22,983 MiB, so it stays alone)
    * - 32
      - Release 1.2 closed with the monitor class at +58.7 ps and RAM to RC at +86.2 ps,
        under V1's +105.5 ps, and the monitor logic moves east with its macro. With the

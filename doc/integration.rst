@@ -317,8 +317,9 @@ come from its own layout and are named after it; ``make d2m-handoff`` writes the
 ``giglio_llc_2m_slow.lib`` and ``giglio_llc_2m_fast.lib`` (each written in a session
 with only its corner loaded), SPEF, the hand-off SDC of each mode at each corner, the
 pin order ``giglio_llc_2m.pins`` and the trunk-layer report. Every figure below comes
-from the derivative's sign-off of record (run record "The 2 MB derivative"). For the
-chip:
+from the derivative's sign-off of record (run record "The 2 MB derivative"); the
+release 1.4 run from a fresh clone rebuilt the same layout byte for byte and gave the
+same figures (run record "Release 1.4 sign-off from a fresh clone"). For the chip:
 
 - Outline: 506.52 x 260.82 um (die), core inset 2.16 um, against the block's 390.42 x
   260.82 um. The height, the west and east edges and every bus pin are the block's:

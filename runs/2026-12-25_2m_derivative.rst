@@ -236,5 +236,6 @@ audits. Beside a released run (about 20 GB, half of the 39.3 GB that two took in
 1.3's run) that would pass 40 GB, so the
 derivative's sign-off stays alone after the released streams.
 
-Not run yet: the released configurations' sign-off in the one ``make signoff`` of all
-five configurations from a fresh clone, with each stream's peak memory.
+The one ``make signoff`` of all five configurations from a fresh clone, with each
+stream's peak memory, ran afterwards on 479889d (run record "Release 1.4 sign-off from a
+fresh clone").

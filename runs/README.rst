@@ -33,18 +33,18 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-24 17:01  ECO 1 run 10, d74c470   ECO routed   +25.0   0        +6.8   --        0    --       eco1_first_layout
 12-24 17:05  ECO 1 run 10, 4 checks  sign-off     +55.1   0        +7.3   --        --   --       eco1_first_layout
 12-24 17:41  5eda22f, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_1
-12-24 19:05  5eda22f ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
-12-24 19:52  5eda22f ECO 1, record    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
-12-24 20:37  c3462e1 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-24 19:05  5eda22f ECO 1, fresh    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-24 19:52  5eda22f ECO 1, record   sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-24 20:37  c3462e1 ECO 1, same     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-24 22:23  29cf7f4, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_1
 12-24 22:35  ECO 1 bench, new case   parity run   --      --       --     --        --   --       error_log_clear_order
+12-24 23:55  29cf7f4 ECO 1, same     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
 12-25 03:10  ECO 2 mapping 1         sign-off     +43.4   0        +7.9   --        --   11,609   eco2_metal_only
 12-25 04:40  ECO 2 mapping 2         sign-off     +49.1   0        +7.9   --        --   11,609   eco2_metal_only
 12-25 04:46  ECO 2, record           sign-off     +49.1   0        +7.9   0         0    11,609   eco2_metal_only
 12-25 05:29  bd6a8fb, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_2
-12-25 05:29  bd6a8fb ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_2
-12-25 05:29  bd6a8fb ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_2
-12-24 23:55  29cf7f4 ECO 1, same      sign-off     +55.1   0        +7.3   0         0    11,609   release_1_1
+12-25 05:29  bd6a8fb ECO 1, fresh    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_2
+12-25 05:29  bd6a8fb ECO 2, fresh    sign-off     +49.1   0        +7.9   0         0    11,609   release_1_2
 12-25 08:45  1.0 GHz copy, 1.0 ns    synthesis    +1      0        --     --        --   7,737    1ghz_grade
 12-25 08:46  grade run 1, work       global pl.   +20.5   0        --     --        --   --       1ghz_grade
 12-25 08:50  grade run 1, work       routed       +42.2   0        +8.0   0         --   --       1ghz_grade
@@ -52,9 +52,9 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 09:29  grade run 2, 3 checks   sign-off     +47.5   0        +4.9   --        --   --       1ghz_grade
 12-25 10:16  ea75719 grade, record   sign-off     +47.5   0        +4.9   0         0    11,706   1ghz_grade
 12-25 11:34  015ed42, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_3
-12-25 11:34  015ed42 ECO 1, fresh     sign-off     +55.1   0        +7.3   0         0    11,609   release_1_3
-12-25 11:34  015ed42 ECO 2, fresh     sign-off     +49.1   0        +7.9   0         0    11,609   release_1_3
-12-25 11:34  015ed42 grade, fresh     sign-off     +47.5   0        +4.9   0         0    11,706   release_1_3
+12-25 11:34  015ed42 ECO 1, fresh    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_3
+12-25 11:34  015ed42 ECO 2, fresh    sign-off     +49.1   0        +7.9   0         0    11,609   release_1_3
+12-25 11:34  015ed42 grade, fresh    sign-off     +47.5   0        +4.9   0         0    11,706   release_1_3
 12-25 15:17  2 MB RTL v1             synthesis    --      --       --     --        --   9,590    2m_derivative
 12-25 15:24  2 MB run 1, RTL v1      global pl.   -34.6   -210     --     --        --   --       2m_derivative
 12-25 15:42  2 MB run 1, grade tree  routed       +111.4  0        +8.2   0         --   --       2m_derivative
@@ -62,6 +62,11 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 16:42  2 MB run 3, 40 um       routed       +117.4  0        +4.8   0         0    --       2m_derivative
 12-25 17:21  2861894 2 MB, record    sign-off     +120.4  0        +5.8   0         0    14,810   2m_derivative
 12-25 19:03  98d003b 2 MB, fresh     sign-off     +120.4  0        +5.8   0         0    14,810   2m_derivative
+12-25 20:25  479889d, fresh clone    sign-off     +61.6   0        +8.9   0         0    11,410   release_1_4
+12-25 20:25  479889d ECO 1, fresh    sign-off     +55.1   0        +7.3   0         0    11,609   release_1_4
+12-25 20:25  479889d ECO 2, fresh    sign-off     +49.1   0        +7.9   0         0    11,609   release_1_4
+12-25 20:25  479889d grade, fresh    sign-off     +47.5   0        +4.9   0         0    11,706   release_1_4
+12-25 20:25  479889d 2 MB, fresh     sign-off     +120.4  0        +5.8   0         0    14,810   release_1_4
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
