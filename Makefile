@@ -255,8 +255,9 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 # Whole sign-off: release 1.0 by the command, then the project's own scripts; ECO 1 and
 # ECO 2 the same way (eco/eco.mk, eco/eco2.mk). The layouts are built first, in order;
 # then release 1.0's sign-off runs beside those of the two ECOs, which follow each other,
-# since each run takes one core most of the time. The 2 MB derivative's layout and
-# sign-off come last and alone (derivative/derivative.mk). The views' agreement runs come
+# since each run takes one core most of the time. The 2 MB derivative's layout and views
+# are built before the checksums are compared, and its sign-off comes last and alone
+# (derivative/derivative.mk). The views' agreement runs come
 # after it (handoff-agreement, eco-handoff-agreement and eco2-handoff-agreement), since
 # four of their checks are listed misses.
 # SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
@@ -267,6 +268,7 @@ signoff: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) grade-handoff
+	$(MAKE) d2m-handoff
 	$(MAKE) released-layouts
 	$(MAKE) -j2 signoff-main signoff-others
 	$(MAKE) d2m-signoff
@@ -281,7 +283,7 @@ signoff-others:
 	$(MAKE) -j1 eco-signoff
 	$(MAKE) -j1 grade-signoff
 
-# The four released layouts must come out byte for byte as in their release runs.
+# The five released layouts must come out byte for byte as in their release runs.
 RELEASED_SUMS := runs/released_layouts.sha256
 released-layouts:
 	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict
