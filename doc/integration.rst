@@ -105,21 +105,26 @@ least 16 ``clk`` cycles, with ``clk`` running. It passes a two-flop synchronizer
 block enters and leaves reset two to three cycles after ``rst_n`` changes. After the
 reset ends, the block spends 2,048 cycles writing every set invalid and then returns its
 8 request credits, one pulse a cycle. During reset and initialization ``req_credit``,
-``rsp_valid`` and ``bank_valid`` stay low. The mesh stop must be reset with the block and
-must return response credits only after it has seen the first ``req_credit`` pulse.
-The bus registers have no reset, and ``rst_n`` never reaches them.
+``rsp_valid`` and ``bank_valid`` stay low. The mesh stop and the data bank must be reset
+with the block. The mesh stop returns response credits only after it has seen the first
+``req_credit`` pulse. The data bank forgets any command that it has not taken and every
+hold behind an earlier fill, since a fill after initialization can take the same set and
+way again with the same ``bank_txn``. The bus registers have no reset, and ``rst_n``
+never reaches them.
 
 Obligations of the neighbours
 -----------------------------
 
 The mesh stop sends a request flit only when it holds a credit (8 after
 initialization), at most one a cycle, and returns one ``rsp_credit`` pulse for each
-response buffer that it frees. The data bank takes a command when ``bank_ready`` is
-high in the cycle ``bank_valid`` is high, and must keep the order of commands to one set
-and way: a command that reaches a set and way before an earlier ``FILL`` or
-``FILL_EVICT`` to it has written its data (matched by ``bank_txn``) must be held until
-that data is written, while commands to other sets and ways go on. The block does not
-wait for fill data.
+response buffer that it frees. It has at most 255 response buffers. The data bank takes
+a command when ``bank_ready`` is high in the cycle ``bank_valid`` is high, and must keep
+the order of commands to one set and way: a command that reaches a set and way before
+an earlier ``FILL`` or ``FILL_EVICT`` to it has written its data (matched by
+``bank_txn``) must be held until that data is written, while commands to other sets and
+ways go on. The block does not wait for fill data. Both neighbours are reset with the
+block, and the data bank then forgets any command that it has not taken and every hold
+behind an earlier fill (see Reset).
 
 The port budgets are the share of the cycle that the block leaves to the outside,
 counted from the mean clock arrival inside the block:

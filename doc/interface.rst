@@ -139,15 +139,16 @@ returns one credit per request-queue entry (8), one pulse per cycle, and afterwa
 one pulse each time a queue entry is freed. A flit sent without a credit is a protocol
 error of the mesh stop; the block may lose it.
 
-Response link. The block holds a credit counter that starts at zero after reset, adds
-one for each ``rsp_credit`` pulse and spends one for each ``rsp_valid``. The mesh stop
+Response link. The block holds a credit counter that starts at zero after reset and
+spends one for each ``rsp_valid``. Each cycle with ``rsp_credit`` high returns one buffer
+and adds one to the counter. The mesh stop has at most 255 response buffers, and it
 returns its response-buffer credits only after it has seen the first ``req_credit``
 pulse since its own reset. Every request gets exactly one response, in request order.
 
 Bank link. ``bank_valid`` with the command fields is offered until ``bank_ready`` is
-high in the same cycle. Bank commands leave in request order. A low ``bank_ready`` or a
-lack of response credits stalls issue before the block's internal queues overflow, so
-no result is ever dropped.
+high in the same cycle or the block enters reset. Bank commands leave in request order.
+A low ``bank_ready`` or a lack of response credits stalls issue before the block's
+internal queues overflow, so no result is ever dropped.
 
 Bus. Each bus word is registered once on the rising edge of ``bus_clk``. The registers
 have no reset, and ``rst_n`` does not reach them. While the fabric is in reset it
@@ -160,7 +161,7 @@ Reset and initialization
 three cycles after ``rst_n`` falls and leaves it two to three cycles after ``rst_n``
 rises. ``rst_n`` must stay low for at least 16 ``clk`` cycles. A reset clears all
 main-domain state, so a reset in mid-traffic abandons every request in flight with no
-response, and the mesh stop is reset at the same time.
+response, and the mesh stop and the data bank are reset at the same time.
 
 After the reset ends the block writes every set invalid in all 12 ways (2,048 cycles)
 and clears all shadow entries, then returns its request credits. While in reset or
@@ -209,12 +210,13 @@ age a below 3, every other valid way of the set then has its age raised by 3 - a
 saturating at 3. Taking an invalid way ages nothing. An ``INV`` miss changes nothing.
 
 A tag word with a parity error in any of the 12 ways of the set makes the request an
-error: the response has the error flag, and its hit, way, state and victim fields are zero, and nothing in
-the set changes, no age update is buffered and no bank command is sent. Since the word
-is never rewritten by such a request, every later lookup of that set is an error too,
-until a reset. Configuration register ``ERR_INJECT`` lets a test create such a word.
-It inverts the parity of one fill's word, and a set with a bad word takes no more
-fills, so ``ERR_INJECT`` makes at most one bad way in a set.
+error. The response has the error flag, and its hit, way, state and victim fields and
+the not-allocated flag are zero. Nothing in the set changes, no age update is buffered
+and no bank command is sent. Since the word is never rewritten by such a request, every
+later lookup of that set is an error too, until a reset. Configuration register
+``ERR_INJECT`` lets a test create such a word. It inverts the parity of one fill's word,
+and a set with a bad word takes no more fills, so ``ERR_INJECT`` makes at most one bad
+way in a set.
 
 From release 1.1, each such request is also logged. ``ERR_COUNT`` counts the requests
 answered with the error flag because of a parity error, and ``ERR_LOG`` holds the set
@@ -250,7 +252,7 @@ Room in the write-back buffer follows a fixed rule. The buffer has two places, e
 holding one updated shadow entry until it is written to the monitor's store. Cycles here
 are counted where lookups pass the monitor, in request order and at most one a cycle. On
 an idle block they pass it with the spacing of their flits, except behind the same-set
-hold.
+hold. Under load the spacing is free, and the model follows the flag.
 
 - At the end of each cycle that follows a cycle without a taken sample, the entry in the
   lower place in use is written back, which frees the place.
@@ -273,13 +275,15 @@ only the tag words.
 Epochs and the allocator
 ------------------------
 
-The epoch counter counts cycles. When it reaches the epoch length an epoch ends: the
+The epoch counter counts cycles, and starts from zero when initialization ends. When
+it reaches the epoch length an epoch ends: the
 block copies the 96 hit counters to a snapshot and halves every counter (a right
 shift), latches the fixed-quota settings, toggles the epoch bit, and starts the
 allocator. Writing ``EPOCH_LEN`` restarts the count of the current epoch, with no epoch
-end. Every response carries the epoch bit as it stood when the request passed the
-monitor's update point, which requests pass in request order. So a request whose response shows the old bit came before the epoch end, and
-its counter increment (if any) is in the snapshot.
+end. Every lookup's response carries the epoch bit as it stood when the lookup passed
+the monitor's update point, which requests pass in request order. So a request whose
+response shows the old bit came before the epoch end, and its counter increment (if any)
+is in the snapshot.
 
 The allocator finds new quotas from the snapshot. Partitions with a latched fixed
 quota keep that value. With F the sum of the fixed quotas, the balance starts at
@@ -296,8 +300,9 @@ balance is above zero. Then, while the balance is above zero, one round runs:
 If no partition is non-fixed the balance is left unused. The new quotas are installed
 together when the run ends, and the quota generation bit toggles. Every lookup uses the
 quotas that stood when it passed the victim search, and its response carries the
-generation bit that stood then. A run takes at most about 1,300 cycles, so it always
-ends before the next epoch.
+generation bit that stood then. A configuration request or reserved opcode carries both
+bits as they stood when it took effect, in request order. A run takes at most about
+1,300 cycles, so it always ends before the next epoch.
 
 Configuration registers
 -----------------------
@@ -331,10 +336,12 @@ Address        Name         Access  Content
 0x80 + 16p+r   HITS[p][r]   RO      bits [15:0]: hit counter (p, r), r from 0 to 11
 =============  ===========  ======  ==========================================================
 
-A ``FIXED`` write is refused when its value is above 12, or when the sum of the enabled
-fixed quotas would exceed 12. An accepted ``FIXED`` write is latched at the next epoch end
-and so changes the active quotas only at the install of that epoch's allocator run. A
-write made while a run is going on misses that run. Reads return zeros in unused bits.
+A ``FIXED`` write is refused when its quota field is above 12, enabled or not, or when
+the sum of the enabled quotas in the ``FIXED`` registers, with this write in place, would
+exceed 12. An accepted ``FIXED`` write is latched at the next epoch end and so changes the
+active quotas only at the install of that epoch's allocator run. A write made while a
+run is going on misses that run. A write ignores the bits that its register does not
+use, except for ``ERR_LOG``. Reads return zeros in unused bits.
 
 An ``ERR_LOG`` write of 0 clears the register, valid bit included, and is accepted when
 the log is already empty. Any other value is refused with the error flag and changes
@@ -386,13 +393,19 @@ lookup right behind it                      logged (release 1.1), with its parti
 Latency and throughput
 ----------------------
 
-A lookup that finds the request queue empty, with no configuration request in flight,
-``bank_ready`` high and response credits available, has its bank command on the port
-7 cycles after its flit was on ``req_flit``, or 8 when it follows a lookup to the same
-set in the cycle before or when a full fill buffer takes its slot. The pipeline takes
-one tag operation per cycle: a lookup, or a write (a fill, or a state write of a
-``WR`` or ``INV`` hit). A sustained stream with one fill per three lookups reaches
-about 0.75 lookups per cycle.
+The pipeline takes one tag operation per cycle: a lookup, or a write (a fill, or a
+state write of a ``WR`` or ``INV`` hit). A lookup that finds the request queue empty,
+with no configuration request or reserved opcode in flight, ``bank_ready`` high and
+response credits available, has its bank command on the port 7 cycles after its flit
+was on ``req_flit``. It takes 8 when it follows a lookup to the same set in the cycle
+before, or when the fill buffer is full, counting a place for each lookup issued in the
+four cycles before it (five places in all), and a waiting write takes its slot. For
+example, when an ``RD`` miss on an idle block is followed in the next five cycles by
+``RD`` hits to five other sets, the fifth hit takes 8 cycles while only the miss's fill
+waits.
+
+A sustained stream with one fill per three lookups reaches about 0.75 lookups per
+cycle.
 
 The 2 MB derivative
 -------------------
@@ -426,8 +439,9 @@ Address        Name         Access  Content at 16 ways
 0x80 + 16p+r   HITS[p][r]   RO      bits [15:0]: hit counter (p, r), r from 0 to 15
 =============  ===========  ======  ==========================================================
 
-With the enable at bit 5, a fixed quota of 16 is written as 0x30 and cannot be read as an
-enabled quota of 0. A ``FIXED`` write is refused when its quota is above 16, or when the
-sum of the enabled fixed quotas would exceed 16. The 128 counters fill addresses 0x80 to
-0xFF, so every address there reads a counter. ``ERR_LOG`` logs a parity error in any of
-the 16 ways, and its clear and its order against lookups are the block's.
+With the enable at bit 5, a fixed quota of 16 is written as 0x30 and cannot be read as
+an enabled quota of 0. A ``FIXED`` write is refused when its quota field is above 16,
+enabled or not, or when the sum of the enabled quotas in the ``FIXED`` registers, with
+this write in place, would exceed 16. The 128 counters fill addresses 0x80 to 0xFF, so
+every address there reads a counter. ``ERR_LOG`` logs a parity error in any of the 16
+ways, and its clear and its order against lookups are the block's.

@@ -94,19 +94,21 @@ is its valid, hit, owner, age, state and parity-error bits, about ten bits a way
 about 120 wires reach the victim search instead of the 468 read bits, and the read words
 never cross the block.
 
-==================================================  ======
-Lookup that finds the request queue empty           Clocks
-==================================================  ======
-no hazard                                           7
-same set as the lookup issued in the cycle before   8
-a full fill buffer takes its slot                   8
-both of the above                                   8
-==================================================  ======
+======  ===========================================================
+Clocks  Lookup that finds the request queue empty
+======  ===========================================================
+7       no hazard
+8       same set as the lookup issued in the cycle before
+8       the fill buffer is full, counting a place for each lookup
+        issued in the four cycles before it (five places in all),
+        and a waiting write takes its slot
+8       both of the above
+======  ===========================================================
 
 The last row holds because the clock of a same-set hold is an empty slot, and a waiting
 fill takes it. A lookup gives up at most one slot to fills, and the hold counts as that
 slot. The table assumes ``bank_ready`` high, response credits in hand and no
-configuration request in flight.
+configuration request or reserved opcode in flight.
 
 Throughput follows from the slots. Hit-age writes never take a slot (see below), so a
 stream with one fill per three lookups needs four slots for three lookups and reaches 3
@@ -172,7 +174,8 @@ Configuration
 
 ``CFG_WR`` and ``CFG_RD`` are held at IS until every earlier request has passed V2, and
 then take effect in request order. The drain costs at most a few clocks and
-configuration is rare, so the latency bound is stated without it.
+configuration is rare, so the latency bound is stated without it. A reserved opcode is
+held in the same way and is left out of the bound as well.
 
 Special cases
 -------------
@@ -209,9 +212,14 @@ age-update-dropped flag and the drop count adds one, so the reference model stay
 Fills
 ~~~~~
 
-Misses wait in a small fill buffer, with forwarding, and take slots that no lookup
-wants. A request that finds the queue empty issues ahead of waiting fills unless the
-fill buffer is full, and then gives up one slot, as in the latency table.
+Misses and state writes wait in a fill buffer of five places, with forwarding, and take
+slots that no lookup wants. A write is known only at V2 and nothing stalls after issue,
+so issue keeps a place for every lookup from IS to V1. A request that finds the queue
+empty issues ahead of waiting writes unless the fill buffer is full, counting a place
+for each lookup issued in the four cycles before it (five places in all), and a waiting
+write then takes its slot, as in the latency table. So one waiting fill can cost a
+lookup a clock, but no lookup waits twice, and the bound of 8 clocks and the 0.72
+lookups per clock hold.
 
 Bank ordering against fill data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,10 +294,13 @@ raw reset reaches only the synchronizer, and every other flop resets synchronous
 three cycles at each end, so the internal reset is asserted for at least 15 cycles. One
 edge of it would clear every flop, so the margin is wide. A reset in mid-traffic
 abandons every request in flight, and ``rst_n`` resets the mesh stop's end of both links
-as well. A credit cannot be lost across the reset, because the mesh stop returns no
-response credit until it has seen the first ``req_credit`` pulse, and that pulse comes
-only after the 2,048-cycle initialization. Initialization writes every set invalid in
-all 12 ways and clears the shadow valid flops, then returns the request credits.
+and the data bank as well. A credit cannot be lost across the reset, because the mesh
+stop returns no response credit until it has seen the first ``req_credit`` pulse, and
+that pulse comes only after the 2,048-cycle initialization. Initialization writes every
+set invalid in all 12 ways and clears the shadow valid flops, then returns the request
+credits. The bank must drop every hold behind an earlier fill at the reset, since a
+fill after initialization can take the same set and way again with the same
+``bank_txn``.
 
 The bus registers have no reset. A reset of the main domain alone never touches the bus,
 and while the fabric is in reset it drives its own idle word, which passes like any
