@@ -20,6 +20,7 @@ include eco/eco.mk
 include eco/eco2.mk
 include flow/grade_1ghz.mk
 include derivative/derivative.mk
+include eco/eco3.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME
@@ -252,19 +253,35 @@ $(SELFTEST)/open_top_layers.status: $(SELFTEST)/open_top_layers.lef agreement-al
 # The utilization check reads the floorplan's DEF.
 $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
-# Whole sign-off: release 1.0 by the command, then the project's own scripts; ECO 1 and
-# ECO 2 the same way (eco/eco.mk, eco/eco2.mk). The layouts are built first, in order;
-# then release 1.0's sign-off runs beside those of the two ECOs, which follow each other,
-# since each run takes one core most of the time. The 2 MB derivative's layout and views
-# are built before the checksums are compared, and its sign-off comes last and alone
-# (derivative/derivative.mk). The views' agreement runs come
-# after it (handoff-agreement, eco-handoff-agreement and eco2-handoff-agreement), since
-# four of their checks are listed misses.
-# SIGNOFF_FLAGS=--record adds the run's figures to runs/signoff.csv.
+# Whole sign-off
+# Every layout is built, in order: releases 1.0 to 1.4 and their views, then ECO 3 on
+# release 1.2, on the 1.0 GHz grade and on the 2 MB derivative. The five released layouts
+# must equal their release runs byte for byte, since each of those runs was signed off;
+# make signoff-released signs them off again. The three ECO 3 layouts are then signed off
+# by the command and the project's own checks: the block's beside the grade's, since each
+# takes up to 23 GB, and the derivative's last and alone (eco/eco3.mk). The mutant proofs
+# of the block and the derivative follow. The views' agreement runs come after make
+# signoff, since some of their checks are listed misses.
+# SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_THREADS := 4
-.PHONY: signoff-release signoff-ecos signoff-main signoff-others released-layouts released-layouts-selftest
+.PHONY: signoff-release signoff-ecos signoff-main signoff-others signoff-released released-layouts \
+	released-layouts-selftest
 signoff: handoff flow-reports
+	$(MAKE) eco-handoff
+	$(MAKE) eco2-handoff eco2-timing
+	$(MAKE) grade-handoff
+	$(MAKE) d2m-handoff
+	$(MAKE) released-layouts
+	$(MAKE) eco3-handoff grade-eco3-handoff d2m-eco3-handoff
+	$(MAKE) -j2 eco3-signoff grade-eco3-signoff
+	$(MAKE) d2m-eco3-signoff
+	$(MAKE) -j1 mutant-proofs
+	$(MAKE) -j1 mutant-proofs-2m
+
+# The five released configurations, signed off again as at release 1.4: release 1.0 and
+# then ECO 2 beside ECO 1 and then the 1.0 GHz grade, and last and alone the derivative
+signoff-released: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) grade-handoff
@@ -273,8 +290,7 @@ signoff: handoff flow-reports
 	$(MAKE) -j2 signoff-main signoff-others
 	$(MAKE) d2m-signoff
 
-# Two runs at a time, since each takes up to 20 GB: release 1.0 and then ECO 2 beside
-# ECO 1 and then the 1.0 GHz grade
+# Two runs at a time, since each takes up to 23 GB
 signoff-main:
 	$(MAKE) -j1 signoff-release
 	$(MAKE) -j1 eco2-signoff
@@ -313,7 +329,7 @@ signoff-ecos:
 	$(MAKE) -j1 eco2-signoff
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-2m ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-2m ci-eco3 ci-1ghz-eco3 ci-2m-eco3 ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -351,6 +367,17 @@ ci-1ghz: grade-sources
 # layout is not built here, since placing it from scratch takes too long for CI.
 ci-2m: d2m-sources
 	signoff run $(D2M_CONFIG) --only lock,design,bench --out build/ci/2m -j $(THREADS)
+
+# ECO 3 on the three delivered layouts: each copy's description and locked limits, and
+# the testbench of the block's and the derivative's copies
+ci-eco3: eco3-sources
+	signoff run $(ECO3_BLOCK_CONFIG) --only lock,design,bench --out build/ci/eco3 -j $(THREADS)
+
+ci-1ghz-eco3: grade-eco3-sources
+	signoff run $(ECO3_GRADE_CONFIG) --only lock,design --out build/ci/1ghz_eco3 -j $(THREADS)
+
+ci-2m-eco3: d2m-eco3-sources
+	signoff run $(ECO3_D2M_CONFIG) --only lock,design,bench --out build/ci/2m_eco3 -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 

@@ -276,14 +276,20 @@ Epochs and the allocator
 ------------------------
 
 The epoch counter counts cycles, and starts from zero when initialization ends. When
-it reaches the epoch length an epoch ends: the
-block copies the 96 hit counters to a snapshot and halves every counter (a right
-shift), latches the fixed-quota settings, toggles the epoch bit, and starts the
-allocator. Writing ``EPOCH_LEN`` restarts the count of the current epoch, with no epoch
-end. Every lookup's response carries the epoch bit as it stood when the lookup passed
-the monitor's update point, which requests pass in request order. So a request whose
-response shows the old bit came before the epoch end, and its counter increment (if any)
-is in the snapshot.
+it reaches the epoch length an epoch ends: the block copies the 96 hit counters to a
+snapshot and halves every counter (a right shift), latches the fixed-quota settings,
+toggles the epoch bit, and starts the allocator. Writing ``EPOCH_LEN`` restarts the
+count of the current epoch, with no epoch end. Every lookup's response carries the epoch
+bit as it stood when the lookup passed the monitor's update point, which requests pass
+in request order. So a request whose response shows the old bit came before the epoch
+end, and its counter increment (if any) is in the snapshot.
+
+An accepted ``EPOCH_LEN`` write has one place in that order too. When its response shows
+the old bit, the write came first, and the next end follows one new epoch length after
+it. When it shows the new bit, the end came first and stands, and the write restarts
+the count of the new epoch, so again the next end follows one new length after the
+write. Either way every request behind the write shows the write's bit until that next
+end (release 1.5).
 
 The allocator finds new quotas from the snapshot. Partitions with a latched fixed
 quota keep that value. With F the sum of the fixed quotas, the balance starts at
@@ -372,6 +378,8 @@ a lookup against a pending age update       the lookup sees the updated age
 two samples of one shadow entry             applied in request order
 configuration against lookups               in request order, as if none overlapped
 epoch end against lookups                   ordered by the epoch bit in each response
+an ``EPOCH_LEN`` write against the epoch    ordered by the write's epoch bit, and no end
+end                                         follows within one new length (release 1.5)
 quota install against lookups               ordered by the generation bit in each response
 a sample-offset write against samples       samples before it are applied, then emptied
 age-buffer room                             free in timing; the flag in the response says

@@ -71,3 +71,54 @@ block and a frozen table against the release 1.1 final layout that keeps the bas
 layers, placement, clock tree, pins and outline without exception, and M6 to M9 with
 their vias. ``make eco2-signoff`` runs it with the project's own checks and the bad
 inputs of the mapping's proof and of the stage's check.
+
+ECO 3: the epoch bit of an ``EPOCH_LEN`` write in the end cycle
+---------------------------------------------------------------
+
+ECO 3 gives release 1.5. An accepted ``EPOCH_LEN`` write whose access falls in the
+cycle in which an epoch ends now answers with the new epoch bit, since the end stands
+and the write restarts the count after it (interface, Epochs and the allocator). The
+change is one register's next state in the monitor's configuration block, and it is
+made on each of the three delivered layouts: release 1.2, the 1.0 GHz grade (release
+1.3) and the 2 MB derivative (release 1.4). Their RTL, patches, scripts and settings
+are not changed, so ``make`` still builds the three layouts that ECO 3 starts from.
+
+=============================  ==========================================================
+Patch                          Changes
+=============================  ==========================================================
+``epoch_restart_rtl.patch``    the epoch end into the configuration block, and the
+                               answer's epoch bit
+``epoch_restart_bench.patch``  the quota run's cases of ``EPOCH_LEN`` writes around an
+                               epoch end, and of other accesses around an end and an
+                               install
+=============================  ==========================================================
+
+The reference model already follows the bits, so it needs no change; the bench holds
+the writes to where the next end falls. The derivative's copy takes its own two patches
+after its release's (``derivative/giglio_llc_2m_epoch_rtl.patch`` and
+``giglio_llc_2m_epoch_bench.patch``), with the same change and cases at 16 ways.
+
+``eco/eco3.mk`` holds the rules of all three, by a key each (``eco3``, ``grade-eco3``
+and ``d2m-eco3``). For each layout, ``make KEY-layout`` runs:
+
+1. The copy is synthesized as its layout was (the grade at 1.0 ns, the derivative with
+   its own top). This netlist is the reference of the patch's proof.
+2. ``flow/eco3_patch.py`` runs ECO 1's patch tool with new names (``eco3_``): the
+   changed register's cone is built from layout nets where they carry the function and
+   proved equal to the new netlist. Release 1.2 holds the three partition registers of
+   ECO 2 in spare flops, which the tool is told by the mapping report of ECO 2; the
+   derivative's copied clock gates are left out of the comparison.
+3. ``flow/eco3.tcl`` applies the patch on the routed database, places the new cells on
+   fill beside the cells that they join, routes the changed nets, repairs slew and hold
+   on those nets only with buffers on fill, and lays fill again. No placed cell moves or
+   changes size, no spare cell is taken, and the stage fails otherwise
+   (``build/DIR/stage/changes.rpt``).
+4. The flow's final report and GDS step, and the views, follow with the layout's own
+   settings file.
+
+``signoff/giglio_llc_eco3.toml``, ``giglio_llc_1ghz_eco3.toml`` and
+``giglio_llc_2m_eco3.toml`` sign the results off with the limits of the layouts that
+they edit and a frozen table against each of those layouts that keeps pins, pin order,
+outline, placement and clock tree, with the removed cell of the old cone as the only
+exception. ``make KEY-signoff`` runs each with the project's own checks, their bad
+inputs and the patch proof's bad input.
