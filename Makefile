@@ -255,13 +255,13 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
 # Whole sign-off
 # Every layout is built, in order: releases 1.0 to 1.4 and their views, then ECO 3 on
-# release 1.2, on the 1.0 GHz grade and on the 2 MB derivative. The five released layouts
-# must equal their release runs byte for byte, since each of those runs was signed off;
-# make signoff-released signs them off again. The three ECO 3 layouts are then signed off
-# by the command and the project's own checks: the block's beside the grade's, since each
-# takes up to 23 GB, and the derivative's last and alone (eco/eco3.mk). The mutant proofs
-# of the block and the derivative follow. The views' agreement runs come after make
-# signoff, since some of their checks are listed misses.
+# release 1.2, on the 1.0 GHz grade and on the 2 MB derivative. The released layouts must
+# equal their release runs byte for byte; each of those runs was signed off, and make
+# signoff-released signs releases 1.0 to 1.4 off again. The three ECO 3 layouts are
+# signed off by the command and the project's own checks: the block's beside the grade's,
+# since each takes up to 23 GB, and the derivative's last and alone (eco/eco3.mk). The
+# mutant proofs of the block and the derivative follow. The views' agreement runs come
+# after make signoff, since some of their checks are listed misses.
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 RELEASE_SIGNOFF_THREADS := 4
@@ -272,20 +272,22 @@ signoff: handoff flow-reports
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) grade-handoff
 	$(MAKE) d2m-handoff
-	$(MAKE) released-layouts
 	$(MAKE) eco3-handoff grade-eco3-handoff d2m-eco3-handoff
+	$(MAKE) released-layouts
 	$(MAKE) -j2 eco3-signoff grade-eco3-signoff
 	$(MAKE) d2m-eco3-signoff
 	$(MAKE) -j1 mutant-proofs
 	$(MAKE) -j1 mutant-proofs-2m
 
-# The five released configurations, signed off again as at release 1.4: release 1.0 and
-# then ECO 2 beside ECO 1 and then the 1.0 GHz grade, and last and alone the derivative
+# The five earlier configurations, signed off again as at release 1.4: release 1.0 and
+# then ECO 2 beside ECO 1 and then the 1.0 GHz grade, and last and alone the derivative.
+# The ECO 3 layouts are built too, since the checksums cover them.
 signoff-released: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) grade-handoff
 	$(MAKE) d2m-handoff
+	$(MAKE) eco3-layout grade-eco3-layout d2m-eco3-layout
 	$(MAKE) released-layouts
 	$(MAKE) -j2 signoff-main signoff-others
 	$(MAKE) d2m-signoff
@@ -299,7 +301,7 @@ signoff-others:
 	$(MAKE) -j1 eco-signoff
 	$(MAKE) -j1 grade-signoff
 
-# The five released layouts must come out byte for byte as in their release runs.
+# The released layouts must come out byte for byte as in their release runs.
 RELEASED_SUMS := runs/released_layouts.sha256
 released-layouts:
 	grep -v '^#' $(RELEASED_SUMS) | sha256sum --check --strict

@@ -364,6 +364,48 @@ same figures (run record "Release 1.4 sign-off from a fresh clone"). For the chi
   of macros in all) is 8.6 mV (1.22%), so the chip's grid has 0.78% of the 2% left down
   to the M9 straps.
 
+Release 1.5 (ECO 3)
+-------------------
+
+Release 1.5 changes one register's next state in the monitor's configuration block on
+each delivered layout, as ECO 3 ("Giglio-LLC specification", ECO 3): an accepted
+``EPOCH_LEN`` write whose access falls in an epoch's end cycle now answers with the new
+epoch bit. Its three layouts are release 1.2's, the 1.0 GHz grade's and the 2 MB
+derivative's, with two cells added on fill to each of the first two and eight (four of
+them repair buffers) to the derivative's, and one removed from each. Their views keep the
+names of the layouts they edit; ``make eco3-handoff``, ``grade-eco3-handoff`` and
+``d2m-eco3-handoff`` write them to ``build/eco3/handoff/``, ``build/1ghz_eco3/handoff/``
+and ``build/2m_eco3/handoff/``. Every figure below comes from the ECO 3 record runs (run
+record "ECO 3: the epoch bit of an EPOCH_LEN write in the end cycle"). For the chip:
+
+- Responses: the only change at the ports is the epoch bit (bit 57) of an accepted
+  ``EPOCH_LEN`` write that meets an epoch end in its access cycle. Releases 1.0 to 1.4
+  answer it with the old bit although the end stands; firmware or a reference model that
+  counts epochs by the bits sees that end one request late there. No register, latency
+  or other response changes.
+- Outline, pins, pin order, layers, supplies and the grid are unchanged, and so are the
+  pin files. Release 1.2's LEF abstract is byte for byte the same after the ECO; the
+  other two were not compared. The sign-off command's frozen check held pins, pin order,
+  outline, placement and clock tree against each start layout, with the one removed
+  cell of the old cone as its only exception. No cell moved or changed size, no spare
+  cell was used, and the base layers change only where the new cells stand.
+- Clocks: no flop was added, so each tree is its layout's. The mean ``clk`` arrival by
+  the sign-off command is 291.0 ps (SS) and 177.3 ps (FF) on release 1.2's layout,
+  294.4 and 180.7 ps on the grade's and 265.9 and 175.0 ps on the derivative's, as
+  before.
+- Scan: the same chains and flops in the same order. The epoch bit's register takes a
+  new next state, so the expected responses of test patterns change at that flop and at
+  what it feeds.
+- Timing and power, by layout:
+
+  ===========================  ==========  =========  ============  ============  ========
+  Layout                       Setup (SS)  Hold (FF)  Before ECO 3  Power (TT)    IR drop
+  ===========================  ==========  =========  ============  ============  ========
+  release 1.2, 1.111 ns        +49.1 ps    +7.9 ps    +49.1, +7.9   82.3 mW       0.84%
+  1.0 GHz grade, 1.000 ns      +47.5 ps    +4.9 ps    +47.5, +4.9   87.8 mW       1.08%
+  2 MB derivative, 1.111 ns    +120.4 ps   +5.5 ps    +120.4, +5.8  107.4 mW      1.22%
+  ===========================  ==========  =========  ============  ============  ========
+
 What was not checked
 --------------------
 

@@ -280,7 +280,10 @@ the steady address and data, and applies it in the second. ``DROP_COUNT`` and
 of the third clock without a slot and carries its result to the response. Its epoch
 bit is the monitor's ``cfg_epoch`` for the monitor's registers and the answer's
 ``out_epoch`` otherwise, and its quota generation bit is sampled in the access clock
-(the second). Lookups behind it issue from the next clock on. The monitor's range is
+(the second). ``cfg_epoch`` is the epoch bit of the access clock, before an end in that
+clock. From release 1.5 an accepted ``EPOCH_LEN`` write in an end clock takes the new
+bit instead, since it restarts the count after the end. Lookups behind it issue from the
+next clock on. The monitor's range is
 0x00 to 0x02, 0x04, 0x08 to 0x1F and 0x80 to 0xFF.
 
 Initialization

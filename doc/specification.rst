@@ -268,6 +268,13 @@ carry the epoch bit and the quota generation bit as they stood at those two poin
 the reference model knows the order without the pipeline draining. Draining for these
 events would put a lookup that arrives at the wrong moment past the 8-clock bound.
 
+A configuration access to the monitor takes effect in its access cycle. The end is
+decided a cycle ahead, so in the end cycle an access comes before the end: a read
+returns the old count and counters, and a ``FIXED`` write is latched by this end's
+allocator run. An accepted ``EPOCH_LEN`` write in that cycle is the exception. The end
+stands and the write restarts the count behind it, so from release 1.5 it carries the
+new epoch bit, and the next end follows one new length after it.
+
 Fixed quotas
 ~~~~~~~~~~~~
 
@@ -1375,6 +1382,90 @@ The outline then became a goal of the configuration (``die_area_um2`` at most
 125,000 and the tree step's budget above. The derivative's own checks are the block's,
 with 17 macro clock sinks expected and every west and east pin held to the block's
 pin-order file (``bus_pins``).
+
+ECO 3: the epoch bit of an ``EPOCH_LEN`` write (release 1.5)
+-------------------------------------------------------------
+
+An ``EPOCH_LEN`` write has one place in request order against an epoch end, and its
+response bit must show that place ("Giglio-LLC interface", Epochs and the allocator).
+Releases 1.0 to 1.4 answer an accepted write whose access falls in the end cycle with
+the old bit, although the end stands and the write restarts the count behind it, so the
+request right behind it shows the new bit. Release 1.5 answers that write with the new
+bit. The fix is one term in the next state of the configuration block's ``cfg_epoch``
+register: the epoch end, now an input of the block, and the accepted ``EPOCH_LEN`` write
+of the same cycle invert the bit. Cancelling the end instead would put the write's
+decode in front of ``epoch_end``, which leaves a register for its fan-out to the
+snapshot, the 96 counters, the allocator and the epoch count.
+
+The chip has three delivered layouts of the block's function: release 1.2, the 1.0 GHz
+grade and the 2 MB derivative. Each gets the change as ECO 3 on its routed layout, so
+each keeps its outline, pins, pin order, placement, clock tree and views except for the
+patched cells. The RTL and bench changes are patches applied after each layout's own
+(``eco/``, and ``derivative/`` for the derivative's copy at 16 ways), as for ECO 1 and
+ECO 2.
+
+The patch
+~~~~~~~~~
+
+ECO 1's patch tool compares each copy's new synthesis with the layout's netlist by
+function and builds the cone of the one changed register input from layout nets. The
+proof of each patch needed one counterexample round. Release 1.2 holds ECO 2's three
+partition registers in spare flops, whose names the tool reads from ECO 2's mapping
+report, and the derivative's layout holds clock gates that its flow copied, which the
+comparison leaves out.
+
+=======================  ====================================  =======  ====  ==============
+Layout                   Cells of the new cone                 Removed  Nets  Repair buffers
+=======================  ====================================  =======  ====  ==============
+release 1.2              AND3x1, OA22x2                        1 AND2   9     none
+1.0 GHz grade            AND3x1, OA22x2                        1 AND2   9     none
+2 MB derivative          2 AND2x2, INVx1, AO332x1              1 AND2   17    4
+=======================  ====================================  =======  ====  ==============
+
+The stage places the new cells on fill beside the cells that they join, routes the
+changed nets, repairs slew and hold on those nets only, with buffers on fill, and lays
+fill again. No placed cell moves or changes size and no spare cell is used, so the spare
+clusters stay free for later changes. On the derivative, repair put four buffers on the
+patch's nets. The router left no violation in any of the three.
+
+Tests
+~~~~~
+
+The quota run gains the cases below, after its released ones, in the block's bench and
+in the derivative's. Each access is timed from an ``EPOCH_LEN`` write of 4,096 cycles
+with three ``RD`` hits one a cycle on each side, so that every access meets the same
+pipeline state, and each access gets an epoch of its own, since two accesses 13 cycles
+apart move each other's timing by a cycle. The first write of the run measures where an
+end shows: the first lookup with the new bit has its flit 4,098 cycles after the write's
+flit, and the install's 4,111.
+
+=================================  ======================================================
+Case                               What it checks
+=================================  ======================================================
+``epoch_len_write_end`` -5 to +5   An ``EPOCH_LEN`` write from five cycles before the end
+                                   cycle to five after. Its bit is the old one before
+                                   the end cycle and the new one from it on, the lookups
+                                   behind it show the write's bit, and ``EPOCH_COUNT``
+                                   right behind it counts the end only from the end
+                                   cycle on.
+``epoch_len_next_end`` -5 to +5    The next end shows exactly one new length (4,097 to
+                                   4,127 cycles) plus the measured two cycles after the
+                                   write.
+other accesses, end and install    Reads of ``EPOCH_COUNT``, ``QUOTA_GEN``, ``QUOTA[5]``
+                                   and ``HITS[2][1]``, and writes of ``FIXED[7]`` and
+                                   ``OFFSET[4]``, each from three cycles before to three
+                                   after an epoch end and a quota install, 84 in all,
+                                   checked by the model through the bits of the
+                                   responses.
+=================================  ======================================================
+
+On the release 1.2 RTL the quota run fails at ``epoch_len_write_end+0``: the write
+answers with the old bit, and the model then sees an end one cycle after it. Every other
+case passes there, the 84 other accesses among them. Three broken copies of the RTL
+(``FIXED`` reaching the allocator a cycle late, every access in the end cycle answered
+with the new bit, and the generation bit taken a cycle early) each fail the sweep of the
+other accesses. The cases take the block's quota run from about 0.3 s to 7 s, and the
+derivative's from about 1 s to 10 s.
 
 Targets
 -------

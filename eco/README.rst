@@ -114,7 +114,8 @@ and ``d2m-eco3``). For each layout, ``make KEY-layout`` runs:
    changes size, no spare cell is taken, and the stage fails otherwise
    (``build/DIR/stage/changes.rpt``).
 4. The flow's final report and GDS step, and the views, follow with the layout's own
-   settings file.
+   settings file. The stage and these steps keep to eight threads whatever ``THREADS``
+   is, since the router's result can depend on the thread count.
 
 ``signoff/giglio_llc_eco3.toml``, ``giglio_llc_1ghz_eco3.toml`` and
 ``giglio_llc_2m_eco3.toml`` sign the results off with the limits of the layouts that

@@ -10,6 +10,9 @@
 ECO3_PATCHES := eco/epoch_restart_rtl.patch eco/epoch_restart_bench.patch
 ECO3_PATCHES_2M := derivative/giglio_llc_2m_epoch_rtl.patch derivative/giglio_llc_2m_epoch_bench.patch
 ECO3_VARIANT := eco3
+# The router's result can depend on the thread count, so the stage and the flow's last
+# steps keep to eight threads whatever THREADS is.
+ECO3_THREADS := 8
 ECO3_STAGE_INPUTS := flow/eco3.tcl flow/eco_cells.tcl flow/layer_rc.tcl
 ECO3_PATCH_LIBS = $(filter-out %fakeram7_2048x39.lib %fakeram7_256x256.lib,$(SYN_LIBS))
 # Four threads for a sign-off that runs beside another, and eight for one that runs alone
@@ -46,7 +49,7 @@ ECO3_GRADE_MAKE = $(GRADE_MAKE)
 ECO3_GRADE_START = $(GRADE_RESULTS)
 ECO3_GRADE_START_FINAL = $(GRADE_FINAL)
 ECO3_GRADE_CONFIG := signoff/giglio_llc_1ghz_eco3.toml
-ECO3_GRADE_OWN_SETTINGS = $(GRADE_ARRIVAL) OWN_FLOORPLAN_DEF=$(GRADE_FLOW)/giglio_llc_floorplan.def
+ECO3_GRADE_OWN_SETTINGS = $(GRADE_ARRIVAL) OWN_ARRIVAL_SELFTEST=1 OWN_FLOORPLAN_DEF=$(GRADE_FLOW)/giglio_llc_floorplan.def
 
 ECO3_D2M_DIR := build/2m_eco3
 ECO3_D2M_TOP := $(D2M_TOP)
@@ -60,7 +63,7 @@ ECO3_D2M_MAKE = $(D2M_MAKE)
 ECO3_D2M_START = $(D2M_RESULTS)
 ECO3_D2M_START_FINAL = $(D2M_FINAL)
 ECO3_D2M_CONFIG := signoff/giglio_llc_2m_eco3.toml
-ECO3_D2M_THREADS := 8
+ECO3_D2M_SIGNOFF_THREADS := 8
 ECO3_D2M_OWN_SETTINGS = OWN_FLOORPLAN_DEF=$(D2M_FLOW)/$(D2M_TOP)_floorplan.def OWN_MACRO_SINKS=17 \
 	OWN_SIM_ALIAS=derivative/giglio_llc_alias.sv
 
@@ -92,7 +95,7 @@ ECO3_$(1)_FINAL = $$(ECO3_$(1)_WORK)/final
 ECO3_$(1)_NETLIST = $$(ECO3_$(1)_DIR)/syn/$$(ECO3_$(1)_TOP).v
 ECO3_$(1)_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$(ECO3_$(1)_SETTINGS) WORK_HOME=$$(ECO3_$(1)_WORK) FLOW_VARIANT=$$(ECO3_VARIANT) \
-	OPENROAD_EXE=$$(OPENROAD_EXE) FLOW_THREADS=$$(FLOW_THREADS) \
+	OPENROAD_EXE=$$(OPENROAD_EXE) FLOW_THREADS=$$(ECO3_THREADS) \
 	SYNTH_NETLIST_FILES=$$(PROJECT_DIR)/$$(ECO3_$(1)_NETLIST) SDC_FILE=$$(PROJECT_DIR)/$$(ECO3_$(1)_SDC)_func.sdc
 ECO3_$(1)_LIBS = SLOW_LIB_FILES="$$$$($$(ORFS) print-SLOW_LIB_FILES | sed 's/^SLOW_LIB_FILES: //')" \
 	FAST_LIB_FILES="$$$$($$(ORFS) print-FAST_LIB_FILES | sed 's/^FAST_LIB_FILES: //')"
@@ -168,7 +171,7 @@ $(2)-patch-selftest: $$(ECO3_$(1)_NETLIST) $$(ECO3_$(1)_START_FINAL)/$$(ECO3_$(1
 $(2)-layout: $$(ECO3_$(1)_FINAL)/$$(ECO3_$(1)_TOP).gds
 
 $$(ECO3_$(1)_DIR)/stage.sha256: content-stamps-always $$(ECO3_$(1)_DIR)/patch/patch.tcl
-	$$(call content_stamp,$$(ECO3_STAGE_INPUTS) $$(ECO3_$(1)_DIR)/patch/patch.tcl $$(ECO3_$(1)_START)/6_final.odb,"threads=$$(FLOW_THREADS)")
+	$$(call content_stamp,$$(ECO3_STAGE_INPUTS) $$(ECO3_$(1)_DIR)/patch/patch.tcl $$(ECO3_$(1)_START)/6_final.odb,"threads=$$(ECO3_THREADS)")
 
 $$(ECO3_$(1)_RESULTS)/6_1_fill.odb: $$(ECO3_$(1)_DIR)/stage.sha256
 	mkdir -p $$(ECO3_$(1)_RESULTS) $$(ECO3_$(1)_LOGS) $$(ECO3_$(1)_WORK)/reports/asap7/$$(ECO3_$(1)_TOP)/$$(ECO3_VARIANT)
@@ -177,7 +180,7 @@ $$(ECO3_$(1)_RESULTS)/6_1_fill.odb: $$(ECO3_$(1)_DIR)/stage.sha256
 	ECO_START=$$(ECO3_$(1)_START)/6_final.odb ECO_PATCH=$$(ECO3_$(1)_DIR)/patch/patch.tcl ECO_OUT=$$@.new \
 		ECO_REPORTS=$$(PROJECT_DIR)/$$(ECO3_$(1)_DIR)/stage ECO_SDC=$$(ECO3_$(1)_START)/6_final.sdc \
 		PLATFORM_DIR=$$(PLATFORM_DIR) $$(ECO3_$(1)_LIBS) \
-		$$(OPENROAD_EXE) -threads $$(FLOW_THREADS) -exit flow/eco3.tcl > $$(ECO3_$(1)_LOGS)/eco3.log 2>&1 \
+		$$(OPENROAD_EXE) -threads $$(ECO3_THREADS) -exit flow/eco3.tcl > $$(ECO3_$(1)_LOGS)/eco3.log 2>&1 \
 		|| { tail -n 30 $$(ECO3_$(1)_LOGS)/eco3.log; exit 1; }
 	mv $$@.new $$@
 
@@ -191,7 +194,7 @@ $$(ECO3_$(1)_FINAL)/$$(ECO3_$(1)_TOP).gds: $$(ECO3_$(1)_RESULTS)/6_final.gds $$(
 	cp $$(ECO3_$(1)_RESULTS)/6_final.v $$(ECO3_$(1)_FINAL)/$$(ECO3_$(1)_TOP).v
 	FINAL_ODB=$$(ECO3_$(1)_RESULTS)/6_final.odb FINAL_DIR=$$(ECO3_$(1)_FINAL) FINAL_TOP=$$(ECO3_$(1)_TOP) \
 		FINAL_SDC=$$(PROJECT_DIR)/$$(ECO3_$(1)_SDC)_func.sdc PLATFORM_DIR=$$(PLATFORM_DIR) $$(ECO3_$(1)_LIBS) \
-		$$(OPENROAD_EXE) -threads $$(FLOW_THREADS) -exit $$(FLOW_DIR)/final_views.tcl > $$(ECO3_$(1)_LOGS)/final_views.log 2>&1 \
+		$$(OPENROAD_EXE) -threads $$(ECO3_THREADS) -exit $$(FLOW_DIR)/final_views.tcl > $$(ECO3_$(1)_LOGS)/final_views.log 2>&1 \
 		|| { tail -n 20 $$(ECO3_$(1)_LOGS)/final_views.log; exit 1; }
 	cp $$(ECO3_$(1)_RESULTS)/6_final.gds $$@
 
@@ -220,7 +223,7 @@ $(2)-own-all: $$(ECO3_$(1)_FINAL)/$$(ECO3_$(1)_TOP).gds
 
 # Sign-off, then the own checks, their bad inputs and the patch proof's bad input
 $(2)-signoff: $(2)-handoff
-	signoff run $$(ECO3_$(1)_CONFIG) -j $$(or $$(ECO3_$(1)_THREADS),$$(ECO3_SIGNOFF_THREADS)) $$(SIGNOFF_FLAGS)
+	signoff run $$(ECO3_$(1)_CONFIG) -j $$(or $$(ECO3_$(1)_SIGNOFF_THREADS),$$(ECO3_SIGNOFF_THREADS)) $$(SIGNOFF_FLAGS)
 	$$(MAKE) --no-print-directory $(2)-own-all
 	$$(MAKE) --no-print-directory $(2)-patch-selftest
 endef

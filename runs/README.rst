@@ -67,6 +67,9 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-25 20:25  479889d ECO 2, fresh    sign-off     +49.1   0        +7.9   0         0    11,609   release_1_4
 12-25 20:25  479889d grade, fresh    sign-off     +47.5   0        +4.9   0         0    11,706   release_1_4
 12-25 20:25  479889d 2 MB, fresh     sign-off     +120.4  0        +5.8   0         0    14,810   release_1_4
+12-26 09:23  e534d06 grade ECO 3     sign-off     +47.5   0        +4.9   0         0    11,706   eco3_epoch_restart
+12-26 10:10  e534d06 ECO 3           sign-off     +49.1   0        +7.9   0         0    11,610   eco3_epoch_restart
+12-26 12:03  e534d06 2 MB ECO 3      sign-off     +120.4  0        +5.5   0         0    14,810   eco3_epoch_restart
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run

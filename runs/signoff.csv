@@ -29,6 +29,21 @@ giglio_llc_1ghz,setup_slack_ns,0.047464
 giglio_llc_1ghz,synth_cells,47802
 giglio_llc_1ghz,timed_endpoints,77574
 giglio_llc_1ghz,wire_length_um,1.03422e+06
+giglio_llc_1ghz_eco3,bench_bank_latency_clk,8
+giglio_llc_1ghz_eco3,bench_lookups_per_clk,0.75
+giglio_llc_1ghz_eco3,cell_area_um2,11705.8
+giglio_llc_1ghz_eco3,core_area_um2,99034.6
+giglio_llc_1ghz_eco3,die_area_um2,101829
+giglio_llc_1ghz_eco3,excepted_endpoints,4
+giglio_llc_1ghz_eco3,exceptions,5
+giglio_llc_1ghz_eco3,hold_slack_ns,0.004851
+giglio_llc_1ghz_eco3,max_delays_ns,8
+giglio_llc_1ghz_eco3,period_ns,1
+giglio_llc_1ghz_eco3,power_mw,87.7998
+giglio_llc_1ghz_eco3,setup_slack_ns,0.047465
+giglio_llc_1ghz_eco3,synth_cells,47506
+giglio_llc_1ghz_eco3,timed_endpoints,77574
+giglio_llc_1ghz_eco3,wire_length_um,1.03432e+06
 giglio_llc_2m,bench_bank_latency_clk,8
 giglio_llc_2m,bench_lookups_per_clk,0.75
 giglio_llc_2m,cell_area_um2,14809.8
@@ -44,6 +59,21 @@ giglio_llc_2m,setup_slack_ns,0.120434
 giglio_llc_2m,synth_cells,59323
 giglio_llc_2m,timed_endpoints,95411
 giglio_llc_2m,wire_length_um,1.37284e+06
+giglio_llc_2m_eco3,bench_bank_latency_clk,8
+giglio_llc_2m_eco3,bench_lookups_per_clk,0.75
+giglio_llc_2m_eco3,cell_area_um2,14810.4
+giglio_llc_2m_eco3,core_area_um2,128814
+giglio_llc_2m_eco3,die_area_um2,132111
+giglio_llc_2m_eco3,excepted_endpoints,4
+giglio_llc_2m_eco3,exceptions,5
+giglio_llc_2m_eco3,hold_slack_ns,0.005528
+giglio_llc_2m_eco3,max_delays_ns,8
+giglio_llc_2m_eco3,period_ns,1.111
+giglio_llc_2m_eco3,power_mw,107.399
+giglio_llc_2m_eco3,setup_slack_ns,0.120431
+giglio_llc_2m_eco3,synth_cells,59514
+giglio_llc_2m_eco3,timed_endpoints,95411
+giglio_llc_2m_eco3,wire_length_um,1.37299e+06
 giglio_llc_eco1,bench_bank_latency_clk,8
 giglio_llc_eco1,bench_lookups_per_clk,0.75
 giglio_llc_eco1,cell_area_um2,11609.4
@@ -74,3 +104,18 @@ giglio_llc_eco2,setup_slack_ns,0.0491
 giglio_llc_eco2,synth_cells,47540
 giglio_llc_eco2,timed_endpoints,77565
 giglio_llc_eco2,wire_length_um,1.02467e+06
+giglio_llc_eco3,bench_bank_latency_clk,8
+giglio_llc_eco3,bench_lookups_per_clk,0.75
+giglio_llc_eco3,cell_area_um2,11609.5
+giglio_llc_eco3,core_area_um2,99034.6
+giglio_llc_eco3,die_area_um2,101829
+giglio_llc_eco3,excepted_endpoints,4
+giglio_llc_eco3,exceptions,5
+giglio_llc_eco3,hold_slack_ns,0.007941
+giglio_llc_eco3,max_delays_ns,8
+giglio_llc_eco3,period_ns,1.111
+giglio_llc_eco3,power_mw,82.2537
+giglio_llc_eco3,setup_slack_ns,0.049051
+giglio_llc_eco3,synth_cells,47620
+giglio_llc_eco3,timed_endpoints,77565
+giglio_llc_eco3,wire_length_um,1.02473e+06
