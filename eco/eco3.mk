@@ -149,8 +149,9 @@ $$(ECO3_$(1)_DIR)/patch/patch.tcl: $$(ECO3_$(1)_NETLIST) $$(ECO3_$(1)_START_FINA
 	@tail -n 1 $$(@D)/patch.log
 	mv $$@.new $$@
 
-# Bad input for the patch's proof: the proved patch without the reconnection of the
-# changed register's input must fail its proof with a counterexample.
+# Bad inputs for the patch: the proved patch without the reconnection of the changed
+# register's input must fail its proof with a counterexample, and on release 1.2 a
+# spare flop that the layout does not hold must fail the register names.
 $(2)-patch-selftest: $$(ECO3_$(1)_NETLIST) $$(ECO3_$(1)_START_FINAL)/$$(ECO3_$(1)_TOP).v $$(ECO3_$(1)_REGISTERS)
 	@mkdir -p $$(ECO3_$(1)_DIR)/patch_selftest
 	@python3 -B flow/eco3_patch.py --new $$(ECO3_$(1)_NETLIST) --layout $$(ECO3_$(1)_START_FINAL)/$$(ECO3_$(1)_TOP).v \
@@ -166,6 +167,22 @@ $(2)-patch-selftest: $$(ECO3_$(1)_NETLIST) $$(ECO3_$(1)_START_FINAL)/$$(ECO3_$(1
 	else \
 		echo "bad   $(2)_patch_break_sink: failed otherwise"; tail -n 3 $$(ECO3_$(1)_DIR)/patch_selftest/patch.log; exit 1; \
 	fi
+ifneq ($$(ECO3_$(1)_REGISTERS),)
+	@sed 's/^spare_[0-9]*/spare_999/' $$(ECO3_$(1)_REGISTERS) > $$(ECO3_$(1)_DIR)/patch_selftest/registers.txt
+	@python3 -B flow/eco3_patch.py --new $$(ECO3_$(1)_NETLIST) --layout $$(ECO3_$(1)_START_FINAL)/$$(ECO3_$(1)_TOP).v \
+		--top $$(ECO3_$(1)_TOP) --lef $$(SYN_LEFS) --lib $$(ECO3_PATCH_LIBS) \
+		--layout-registers $$(ECO3_$(1)_DIR)/patch_selftest/registers.txt \
+		--tcl $$(ECO3_$(1)_DIR)/patch_selftest/registers.tcl --report $$(ECO3_$(1)_DIR)/patch_selftest/registers.rpt \
+		--work $$(ECO3_$(1)_DIR)/patch_selftest > $$(ECO3_$(1)_DIR)/patch_selftest/registers.log 2>&1; \
+		echo $$$$? > $$(ECO3_$(1)_DIR)/patch_selftest/registers.status
+	@if [ "$$$$(cat $$(ECO3_$(1)_DIR)/patch_selftest/registers.status)" = 0 ]; then \
+		echo "bad   $(2)_patch_unknown_spare: passed on its bad input"; exit 1; \
+	elif grep -q -E '^FAIL eco_patch: .* found 0 times' $$(ECO3_$(1)_DIR)/patch_selftest/registers.log; then \
+		echo "ok    $(2)_patch_unknown_spare: $$$$(grep -m1 '^FAIL' $$(ECO3_$(1)_DIR)/patch_selftest/registers.log)"; \
+	else \
+		echo "bad   $(2)_patch_unknown_spare: failed otherwise"; tail -n 3 $$(ECO3_$(1)_DIR)/patch_selftest/registers.log; exit 1; \
+	fi
+endif
 
 # ECO stage on the routed database, then the flow's final report and GDS
 $(2)-layout: $$(ECO3_$(1)_FINAL)/$$(ECO3_$(1)_TOP).gds

@@ -176,6 +176,13 @@ model's hold at ``req_flit`` 8.1 ps from the flat views at SS and 5.5 ps at FF, 
 with the two listed misses of release 1.4 (the slow model's ``req_valid`` hold 72.1 ps
 against 77.3 ps flat), and its three bad inputs fail.
 
+After the runs, two more bad inputs were tried on the ECO's own checks. The patch on
+release 1.2 with a spare flop that the layout does not hold as a register's instance
+fails its register names, and ``make eco3-patch-selftest`` now runs that case beside the
+proof's. A patch that also moves the grade's epoch register by one site makes the stage
+fail at its placement check, with no database written; that case was run by hand and is
+not in the build.
+
 Peak memory from ``runs/memory_by_stream.sh``: the grade's stream 19,681 MiB, release
 1.2's 20,207 MiB in its second run (21,806 MiB in the stopped one), the derivative's
 25,770 MiB, and the machine 34,879 MiB in use with the grade's and release 1.2's
