@@ -188,19 +188,37 @@ Peak memory from ``runs/memory_by_stream.sh``: the grade's stream 19,681 MiB, re
 25,770 MiB, and the machine 34,879 MiB in use with the grade's and release 1.2's
 first run side by side, while CI ran as well.
 
+Layouts from a fresh clone
+--------------------------
+
+A fresh clone of ``678623b`` with an empty build folder rebuilt every layout with
+``THREADS=8`` (13:32 to 14:12): release 1.0 and its views, ECO 1's layout and views and
+ECO 2's layout in the order of ``make signoff``, then the grade's and the derivative's
+layouts side by side, then the three ECO 3 layouts. All sixteen sums of
+``runs/released_layouts.sha256`` matched, the three ECO 3 layouts' among them, and the
+changed-digit bad input failed as it should::
+
+    build/eco3/flow/final/giglio_llc.def: OK
+    build/1ghz_eco3/flow/final/giglio_llc.def: OK
+    build/2m_eco3/flow/final/giglio_llc_2m.def: OK
+    ok    released_changed_digit: build/eco2/flow/final/giglio_llc.def: FAILED
+
+No sign-off ran in that clone; the views of release 1.2, the grade and the derivative
+were stopped or not built there to save time.
+
 CI
 --
 
-``.ci/run`` in a fresh clone of ``e534d06`` with an empty HOME: 15 passed, 0 failed, in
-891 s, the three new steps (``ci-eco3``, ``ci-1ghz-eco3``, ``ci-2m-eco3``) among them,
-while the sign-offs ran.
+``.ci/run`` in a fresh clone with an empty HOME, 15 passed and 0 failed each time, the
+three new steps (``ci-eco3``, ``ci-1ghz-eco3``, ``ci-2m-eco3``) among them: ``e534d06``
+in 891 s while the sign-offs ran, ``8407ef1`` in 889 s and ``678623b`` in 883 s.
 
 Not run or not met
 ------------------
 
 - No ``make signoff`` of release 1.5 from a fresh clone has run. The three record runs
-  and the own checks ran in the working build, whose released layouts match their
-  checksums.
+  and the own checks ran in the working build; a fresh clone rebuilt all eight layouts
+  byte for byte, without sign-off.
 - ``make signoff-released`` was not run; the five earlier configurations were not signed
   off again, and their layouts match the checksums of their signed-off release runs.
 - The epoch cases check their own timing in the bench; the model follows the bits and
