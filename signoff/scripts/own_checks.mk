@@ -15,6 +15,13 @@ OWN_FLOORPLAN_DEF ?= $(or $(FLOORPLAN_DEF_OUT),build/flow/$(OWN_TOP)_floorplan.d
 OWN_SPEF ?= $(OWN_DIR)/$(OWN_TOP).spef
 OWN_SPEF_slow ?= $(OWN_SPEF)
 OWN_SPEF_fast ?= $(OWN_SPEF)
+# The clock-slew check reads an extraction with the kit's via resistances, as the
+# sign-off command's has them: its limit is within a few ps of the tree's slews, and
+# without them a far pin read 5 ps low. The other clock checks keep the extraction
+# without them, which the arrival check's references were measured on.
+OWN_SLEW_SPEF ?= $(OWN_DIR)/$(OWN_TOP)_vias.spef
+OWN_SLEW_SPEF_slow ?= $(OWN_SLEW_SPEF)
+OWN_SLEW_SPEF_fast ?= $(OWN_SLEW_SPEF)
 OWN_SDC_func ?= constraints/giglio_llc_func.sdc
 OWN_SDC_shift ?= constraints/giglio_llc_shift.sdc
 OWN_MODES ?= func shift
@@ -38,10 +45,11 @@ own_libs = $(foreach flavor,$(OWN_FLAVORS), \
 OWN_LIBS_slow ?= $(call own_libs,SS)
 OWN_LIBS_fast ?= $(call own_libs,FF)
 OWN_RC_RULES ?= $(OWN_PLATFORM)/rcx_patterns.rules
+OWN_VIA_RC ?= $(OWN_PLATFORM)/setRC.tcl
 OWN_CELL_MODELS ?= $(OWN_PLATFORM)/verilog/stdcell
 OWN_SIM_MODELS ?= $(wildcard tb/models/*.v)
 
-OWN_CHECKS = extract_spef \
+OWN_CHECKS = extract_spef extract_spef_vias \
 	$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),clock_slew_$(mode)_$(corner))) \
 	$(foreach corner,$(OWN_CORNERS),clock_skew_$(corner)) \
 	trunk_layers vt_util bus_pins scan_chains scan_shift xprop \
@@ -95,15 +103,23 @@ $(OWN_DIR)/extract_spef.status: own-always
 		CHECK_RC_RULES=$(OWN_RC_RULES) CHECK_SPEF=$(OWN_SPEF) \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/extract_spef.tcl)
 
+$(OWN_DIR)/extract_spef_vias.status: own-always
+	$(call own_run,extract_spef_vias,CHECK_NAME=extract_spef_vias CHECK_DEF=$(OWN_DEF) CHECK_LEFS="$(OWN_LEFS)" \
+		CHECK_RC_RULES=$(OWN_RC_RULES) CHECK_VIA_RC=$(OWN_VIA_RC) CHECK_SPEF=$(OWN_SLEW_SPEF) \
+		$(OPENROAD) -exit $(OWN_SCRIPTS)/extract_spef.tcl)
+
 # Clock-tree slew, each mode at each corner
 # own_clock_env: corner, mode
 own_clock_env = CHECK_DEF=$(OWN_DEF) CHECK_LEFS="$(OWN_LEFS)" CHECK_LIBS="$(OWN_LIBS_$(1))" \
 	CHECK_SPEF=$(OWN_SPEF_$(1)) CHECK_SDC=$(OWN_SDC_$(2)) CHECK_CORNER=$(1) CHECK_MODE=$(2) \
 	CHECK_CLOCK=$(OWN_CLOCK)
 
+# own_slew_env: corner, mode
+own_slew_env = $(call own_clock_env,$(1),$(2)) CHECK_SPEF=$(OWN_SLEW_SPEF_$(1))
+
 define own_slew_rule
-$(OWN_DIR)/clock_slew_$(1)_$(2).status: $(OWN_DIR)/extract_spef.status own-always
-	$$(call own_run,clock_slew_$(1)_$(2),$(call own_clock_env,$(2),$(1)) \
+$(OWN_DIR)/clock_slew_$(1)_$(2).status: $(OWN_DIR)/extract_spef_vias.status own-always
+	$$(call own_run,clock_slew_$(1)_$(2),$(call own_slew_env,$(2),$(1)) \
 		CHECK_REPORT=$(OWN_DIR)/clock_slew_$(1)_$(2).rpt \
 		$(OPENROAD) -exit $(OWN_SCRIPTS)/clock_slew.tcl)
 endef
@@ -206,7 +222,7 @@ $(OWN_DIR)/xprop.status: $(OWN_DIR)/cells/models.f own-always
 # with one small edit made in build/, and must fail with the FAIL line given.
 OWN_SELFTEST = $(OWN_DIR)/selftest
 OWN_CASES = tests/cases
-OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef skew_weak_buffer trunk_on_m3 trunk_truncated \
+OWN_SELFTEST_CASES = slew_weak_buffer slew_missing_spef vias_missing skew_weak_buffer trunk_on_m3 trunk_truncated \
 	vt_slvt_heavy vt_truncated chains_open_end shift_enable_open xprop_unreset_valid floorplan_moved_die \
 	levels_missing_spef breakdown_truncated skew_macro_count bus_pin_moved
 
@@ -252,15 +268,24 @@ $(OWN_SELFTEST)/weak_clock.status: $(OWN_DIR)/extract_spef.status own-always
 # own_weak_clock: the check's command, run once the weak clock views are made
 own_weak_clock = { [ "$$(cat $(OWN_SELFTEST)/weak_clock.status)" = 0 ] || { echo "no weak clock views"; false; }; } && $(1)
 
-$(OWN_SELFTEST)/slew_weak_buffer.status: $(OWN_SELFTEST)/weak_clock.status own-always
+$(OWN_SELFTEST)/slew_weak_buffer.status: $(OWN_SELFTEST)/weak_clock.status $(OWN_DIR)/extract_spef_vias.status own-always
 	$(call own_expect_failure,slew_weak_buffer,FAIL clock_slew: [0-9]+ clock pins over, \
-		$(call own_weak_clock,$(call own_clock_env,slow,func) CHECK_DEF=$(OWN_SELFTEST)/weak_clock.def \
+		$(call own_weak_clock,$(call own_slew_env,slow,func) CHECK_DEF=$(OWN_SELFTEST)/weak_clock.def \
 		CHECK_REPORT=$(OWN_SELFTEST)/slew_weak_buffer.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_slew.tcl))
 
 $(OWN_SELFTEST)/slew_missing_spef.status: own-always
 	$(call own_expect_failure,slew_missing_spef,FAIL clock_slew: missing file, \
-		$(call own_clock_env,slow,func) CHECK_SPEF=$(OWN_SELFTEST)/none.spef \
+		$(call own_slew_env,slow,func) CHECK_SPEF=$(OWN_SELFTEST)/none.spef \
 		CHECK_REPORT=$(OWN_SELFTEST)/slew_missing_spef.rpt $(OPENROAD) -exit $(OWN_SCRIPTS)/clock_slew.tcl)
+
+# The kit's parasitics file without its via lines
+$(OWN_SELFTEST)/vias_missing.status: own-always
+	@mkdir -p $(OWN_SELFTEST)
+	@grep -v -e '-via' $(OWN_VIA_RC) > $(OWN_SELFTEST)/vias_missing.tcl
+	$(call own_expect_failure,vias_missing,FAIL extract_spef_vias: no via resistance, \
+		CHECK_NAME=extract_spef_vias CHECK_DEF=$(OWN_DEF) CHECK_LEFS="$(OWN_LEFS)" CHECK_RC_RULES=$(OWN_RC_RULES) \
+		CHECK_VIA_RC=$(OWN_SELFTEST)/vias_missing.tcl CHECK_SPEF=$(OWN_SELFTEST)/vias_missing.spef \
+		$(OPENROAD) -exit $(OWN_SCRIPTS)/extract_spef.tcl)
 
 $(OWN_SELFTEST)/levels_missing_spef.status: own-always
 	$(call own_expect_failure,levels_missing_spef,FAIL clock_levels: missing file, \
