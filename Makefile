@@ -21,6 +21,7 @@ include eco/eco2.mk
 include flow/grade_1ghz.mk
 include derivative/derivative.mk
 include eco/eco3.mk
+include eco/eco4.mk
 
 # Scripts read the kit's place from the environment, which need not hold it.
 export FLOW_HOME
@@ -255,12 +256,15 @@ $(OWN_DIR)/vt_util.status: $(FLOORPLAN_DEF_OUT)
 
 # Whole sign-off
 # Every layout is built, in order: releases 1.0 to 1.4 and their views, then ECO 3 on
-# release 1.2, on the 1.0 GHz grade and on the 2 MB derivative. The released layouts must
-# equal their release runs byte for byte; each of those runs was signed off, and make
-# signoff-released signs releases 1.0 to 1.4 off again. The three ECO 3 layouts are
-# signed off by the command and the project's own checks: the block's beside the grade's,
-# since each takes up to 23 GB, and the derivative's last and alone (eco/eco3.mk). The
-# mutant proofs of the block and the derivative follow. The views' agreement runs come
+# release 1.2, on the 1.0 GHz grade and on the 2 MB derivative, then ECO 4 on the grade's
+# ECO 3 layout. The released layouts must equal their release runs byte for byte; each of
+# those runs was signed off, and make signoff-released signs releases 1.0 to 1.4 off
+# again. The delivered layouts, ECO 3 on release 1.2 and on the derivative and ECO 4 on
+# the grade, are signed off by the command and the project's own checks: the block's
+# beside the grade's, since each takes up to 23 GB, and the derivative's last and alone
+# (eco/eco3.mk, eco/eco4.mk). The grade's ECO 3 layout, release 1.5's, is built as ECO
+# 4's start and compared with its checksum, but not signed off again. The mutant proofs
+# of the block and the derivative follow. The views' agreement runs come
 # after make signoff, since some of their checks are listed misses.
 # SIGNOFF_FLAGS=--record adds the runs' figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -274,7 +278,8 @@ signoff: handoff flow-reports
 	$(MAKE) d2m-handoff
 	$(MAKE) eco3-handoff grade-eco3-handoff d2m-eco3-handoff
 	$(MAKE) released-layouts
-	$(MAKE) -j2 eco3-signoff grade-eco3-signoff
+	$(MAKE) grade-eco4-handoff
+	$(MAKE) -j2 eco3-signoff grade-eco4-signoff
 	$(MAKE) d2m-eco3-signoff
 	$(MAKE) -j1 mutant-proofs
 	$(MAKE) -j1 mutant-proofs-2m
@@ -331,7 +336,7 @@ signoff-ecos:
 	$(MAKE) -j1 eco2-signoff
 
 # Continuous integration, as .ci/run calls it
-CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-2m ci-eco3 ci-1ghz-eco3 ci-2m-eco3 ci-place ci-equivalence ci-early ci-floorplan ci-selftest
+CI_STEPS := ci-lock ci-grade ci-function ci-eco ci-eco2 ci-1ghz ci-2m ci-eco3 ci-1ghz-eco3 ci-2m-eco3 ci-1ghz-eco4 ci-place ci-equivalence ci-early ci-floorplan ci-selftest
 .PHONY: ci $(CI_STEPS)
 
 ci:
@@ -380,6 +385,11 @@ ci-1ghz-eco3: grade-eco3-sources
 
 ci-2m-eco3: d2m-eco3-sources
 	signoff run $(ECO3_D2M_CONFIG) --only lock,design,bench --out build/ci/2m_eco3 -j $(THREADS)
+
+# ECO 4 on the grade's ECO 3 layout: its locked limits and the ECO 3 copy's description,
+# whose function it keeps
+ci-1ghz-eco4: grade-eco3-sources
+	signoff run $(ECO4_CONFIG) --only lock,design --out build/ci/1ghz_eco4 -j $(THREADS)
 
 ci-place: $(PLACED_NETLIST)
 
