@@ -277,8 +277,8 @@ signoff: handoff flow-reports
 	$(MAKE) grade-handoff
 	$(MAKE) d2m-handoff
 	$(MAKE) eco3-handoff grade-eco3-handoff d2m-eco3-handoff
-	$(MAKE) released-layouts
 	$(MAKE) grade-eco4-handoff
+	$(MAKE) released-layouts
 	$(MAKE) -j2 eco3-signoff grade-eco4-signoff
 	$(MAKE) d2m-eco3-signoff
 	$(MAKE) -j1 mutant-proofs
@@ -286,13 +286,14 @@ signoff: handoff flow-reports
 
 # The five earlier configurations, signed off again as at release 1.4: release 1.0 and
 # then ECO 2 beside ECO 1 and then the 1.0 GHz grade, and last and alone the derivative.
-# The ECO 3 layouts are built too, since the checksums cover them.
+# The ECO 3 and ECO 4 layouts are built too, since the checksums cover them.
 signoff-released: handoff flow-reports
 	$(MAKE) eco-handoff
 	$(MAKE) eco2-handoff eco2-timing
 	$(MAKE) grade-handoff
 	$(MAKE) d2m-handoff
 	$(MAKE) eco3-layout grade-eco3-layout d2m-eco3-layout
+	$(MAKE) grade-eco4-layout
 	$(MAKE) released-layouts
 	$(MAKE) -j2 signoff-main signoff-others
 	$(MAKE) d2m-signoff

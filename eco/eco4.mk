@@ -89,18 +89,19 @@ $(ECO4_FINAL)/$(ECO4_TOP).gds: $(ECO4_RESULTS)/6_final.gds $(VIEWS_INPUTS)
 		|| { tail -n 20 $(ECO4_LOGS)/final_views.log; exit 1; }
 	cp $(ECO4_RESULTS)/6_final.gds $@
 
-# Bad input: with a target of 20 ps, far under the tree's slews, the stage must fail on
-# pins still over it, and write no database.
+# Bad input: with a target of 57 ps the stage swaps the same driver, the pin stays at
+# 57.5 ps, and the stage must fail on it and write no database. (With a target of 20 ps it
+# stopped earlier, at a dont_touch SRAM clock buffer that the database refused to change.)
 grade-eco4-stage-selftest: $(ECO4_SPEF)
 	@mkdir -p $(ECO4_DIR)/stage_selftest
-	@$(call eco4_stage,$(ECO4_DIR)/stage_selftest/out.odb,$(PROJECT_DIR)/$(ECO4_DIR)/stage_selftest,$(ECO4_DIR)/stage_selftest/eco4.log,20); \
+	@$(call eco4_stage,$(ECO4_DIR)/stage_selftest/out.odb,$(PROJECT_DIR)/$(ECO4_DIR)/stage_selftest,$(ECO4_DIR)/stage_selftest/eco4.log,57); \
 		echo $$? > $(ECO4_DIR)/stage_selftest/status
 	@if [ "$$(cat $(ECO4_DIR)/stage_selftest/status)" = 0 ] || [ -e $(ECO4_DIR)/stage_selftest/out.odb ]; then \
-		echo "bad   grade-eco4_stage_target_20ps: passed on its bad input"; exit 1; \
-	elif grep -q -E 'ECO 4: ([0-9]+ clock pins still over|driver .* has no faster flavor)' $(ECO4_DIR)/stage_selftest/eco4.log; then \
-		echo "ok    grade-eco4_stage_target_20ps: $$(grep -m1 -o -E 'ECO 4: ([0-9]+ clock pins still over|driver .* has no faster flavor).*' $(ECO4_DIR)/stage_selftest/eco4.log)"; \
+		echo "bad   grade-eco4_stage_target_57ps: passed on its bad input"; exit 1; \
+	elif grep -q -E 'ECO 4: [0-9]+ clock pins still over 57 ps' $(ECO4_DIR)/stage_selftest/eco4.log; then \
+		echo "ok    grade-eco4_stage_target_57ps: $$(grep -m1 -o -E 'ECO 4: [0-9]+ clock pins still over.*' $(ECO4_DIR)/stage_selftest/eco4.log)"; \
 	else \
-		echo "bad   grade-eco4_stage_target_20ps: failed otherwise"; tail -n 3 $(ECO4_DIR)/stage_selftest/eco4.log; exit 1; \
+		echo "bad   grade-eco4_stage_target_57ps: failed otherwise"; tail -n 3 $(ECO4_DIR)/stage_selftest/eco4.log; exit 1; \
 	fi
 
 # The project's own checks and hand-off views, by the grade's rules, on the ECO's layout
@@ -130,3 +131,11 @@ grade-eco4-signoff: grade-eco4-handoff
 	signoff run $(ECO4_CONFIG) -j $(ECO4_SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory grade-eco4-own-all
 	$(MAKE) --no-print-directory grade-eco4-stage-selftest
+
+# Picture of the swapped buffer and the net that it drives, for the README
+.PHONY: grade-eco4-picture
+grade-eco4-picture: $(ECO4_DIR)/pictures/eco4.png
+
+$(ECO4_DIR)/pictures/eco4.png: $(ECO4_FINAL)/$(ECO4_TOP).gds flow/eco4_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO4_FINAL)/$(ECO4_TOP).def PICTURE_SWAPS=$(ECO4_DIR)/stage/slew.rpt \
+		PICTURE_DIR=$(@D) $(OPENROAD_VIEW_EXE) -no_init -no_splash -gui -exit flow/eco4_picture.tcl
