@@ -406,6 +406,33 @@ record "ECO 3: the epoch bit of an EPOCH_LEN write in the end cycle"). For the c
   2 MB derivative, 1.111 ns    +120.4 ps   +5.5 ps    +120.4, +5.8  107.4 mW      1.22%
   ===========================  ==========  =========  ============  ============  ========
 
+Release 1.6 (ECO 4 on the 1.0 GHz grade)
+----------------------------------------
+
+Release 1.6 replaces the grade's ECO 3 layout ("Giglio-LLC specification", ECO 4). On
+that layout, and on the grade's release 1.3 layout, ``clkbuf_leaf_159_clk/A`` had 61.0 ps
+of slew at SS by the sign-off command's parasitics, over the 60 ps that the grade's
+constraints set on clock paths. In the ECO 4 layout ``clkbuf_leaf_65_clk``, which drives
+that pin, is the SLVT buffer of the same outline and pins, and the pin has 57.5 ps; the
+worst clock pin at FF has 50.2 ps. ``make grade-eco4-handoff`` writes the grade's views
+to ``build/1ghz_eco4/handoff/``, with the block's names; use them in place of the
+grade's ECO 3 views. Every figure below comes from the ECO 4 record run (run record
+"ECO 4: clock-tree slew on the 1.0 GHz grade"). For the chip:
+
+- Function, ports, timing budgets, outline, pins, pin order, layers, supplies and grid
+  are those of the grade's ECO 3 layout, and its netlist differs only in that cell's
+  master. The sign-off command's frozen check held pins, pin order, outline, placement,
+  clock tree and every wire, via and fill cell on M1 to M9 against the ECO 3 layout,
+  with the buffer as the only exception, so only the threshold implant masks change,
+  under that cell.
+- Clocks: the buffer's four branches (three leaf buffers and one SRAM clock buffer) are
+  clocked about 5 ps earlier at SS. The mean ``clk`` arrival by the sign-off command
+  stays 294.4 ps (SS) and 180.7 ps (FF); skew over the ``clk`` sinks is 43.1 ps at SS
+  and 21.9 ps at FF, and the insertion delay 329.3 and 198.4 ps (the own extraction).
+- Timing and power: setup slack +47.5 ps at SS, hold +5.1 ps at FF (ECO 3: +4.9 ps),
+  87.8 mW at the typical corner, static drop 7.6 mV (1.08%).
+- Scan: the same chains, flops and order as the ECO 3 layout.
+
 What was not checked
 --------------------
 

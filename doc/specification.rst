@@ -1467,6 +1467,28 @@ with the new bit, and the generation bit taken a cycle early) each fail the swee
 other accesses. The cases take the block's quota run from about 0.3 s to 7 s, and the
 derivative's from about 1 s to 10 s.
 
+ECO 4: clock-tree slew on the 1.0 GHz grade (release 1.6)
+---------------------------------------------------------
+
+The grade's constraints hold every clock pin to 60 ps of slew
+(``set_max_transition -clock_path``). On the grade's layouts of releases 1.3 and 1.5 the
+sign-off command's parasitics put 61.0 ps at SS on ``clkbuf_leaf_159_clk/A``, the far
+end of an 83 um branch of ``clknet_leaf_65_clk`` on M6 and M7, which
+``clkbuf_leaf_65_clk`` drives to three leaf buffers and one SRAM clock buffer. The
+sign-off command's electrical check passed those layouts, and the project's slew check
+read the pin at about 56 ps, since its extraction gave vias no resistance; it now reads
+an extraction with the kit's via resistances, which gives the pin the sign-off's
+61.0 ps.
+
+Release 1.6 is ECO 4 on the grade's ECO 3 layout: ``clkbuf_leaf_65_clk`` takes the SLVT
+cell of its function and size (``BUFx12f_ASAP7_75t_SL``) in place, which brings the pin
+to 57.5 ps. The two cells' layouts differ only in their threshold implants, so no cell
+moves and every wire, via and fill cell on M1 to M9 stays; the buffer is faster, so the
+four branches that it drives are clocked about 5 ps earlier at SS. The stage picks the
+drivers itself from the parasitics, with a target of 58 ps, and fails if a pin stays
+over it (``eco/``, ECO 4). Releases 1.2 and the derivative keep their ECO 3 layouts,
+whose clock pins stay under the limit by the sign-off's parasitics.
+
 Targets
 -------
 
@@ -1492,7 +1514,10 @@ grade               derates and transitions as above             sign-off comman
                                                                  and 10% on the macros, slew against the
                                                                  SDC), and a project script that reads
                                                                  the slew at every pin of the clock tree
-                                                                 at each corner and mode
+                                                                 at each corner and mode, extracted with
+                                                                 the kit's via resistances; the sign-off
+                                                                 command's check passed a clock pin at
+                                                                 61.0 ps (ECO 4)
 skew                80 ps over every ``clk`` sink, SRAM clock    project script on the routed layout, at
                     pins included                                each corner
 insertion delay     350 ps at each corner                        the same script

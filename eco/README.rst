@@ -123,3 +123,38 @@ they edit and a frozen table against each of those layouts that keeps pins, pin 
 outline, placement and clock tree, with the removed cell of the old cone as the only
 exception. ``make KEY-signoff`` runs each with the project's own checks, their bad
 inputs and the patch proof's bad input.
+
+ECO 4: clock-tree slew on the 1.0 GHz grade
+-------------------------------------------
+
+ECO 4 gives release 1.6. On the grade's ECO 3 layout (release 1.5), and on its release
+1.3 layout before it, the sign-off command's parasitics put 61.0 ps of slew at SS on
+``clkbuf_leaf_159_clk/A``, over the 60 ps that the constraints set on clock paths
+(``set_max_transition -clock_path``). The pin is the far end of an 83 um branch of
+``clknet_leaf_65_clk``, which ``clkbuf_leaf_65_clk`` (``BUFx12f_ASAP7_75t_L``) drives
+to three leaf buffers and one SRAM clock buffer. The project's own slew check had read
+the pin at about 56 ps, from an extraction that gives vias no resistance; it now reads
+an extraction with the kit's via resistances (``extract_spef_vias``).
+
+ECO 4 changes no function, so it has no patch and no synthesis of its own: its layout
+keeps the ECO 3 copy's RTL and netlist. ``eco/eco4.mk`` runs:
+
+1. The own checks' extraction script with the kit's via resistances, by the open
+   extractor, on the ECO 3 layout's DEF (``build/1ghz_eco4/stage/start_vias.spef``;
+   ``tools/README.rst`` says why).
+2. ``flow/eco4.tcl`` on the ECO 3 database: every pin of the clock network is timed at
+   both corners in the functional mode on those parasitics, and the driver of each pin
+   over 58 ps, 2 ps under the limit, takes the SLVT cell of its function and size, whose
+   layout differs only in its threshold implants. The stage fails if a pin stays over
+   the target, if a driver has no such cell, or if any other cell changed, moved, came
+   or went (``build/1ghz_eco4/stage/slew.rpt``).
+3. The flow's final report and GDS step, and the views, follow with the grade's settings
+   file, at eight threads.
+
+On the ECO 3 layout one pin was over the target, and ``clkbuf_leaf_65_clk`` became
+``BUFx12f_ASAP7_75t_SL``. ``signoff/giglio_llc_1ghz_eco4.toml`` signs the result off with
+the grade's limits and a frozen table against the ECO 3 layout that keeps pins, pin
+order, outline, placement and clock tree, with that buffer as the only exception, and
+every wire, via and fill cell on M1 to M9. ``make grade-eco4-signoff`` runs it with the
+project's own checks, their bad inputs and the stage's bad input (a 20 ps target, which
+must fail).

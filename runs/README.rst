@@ -70,6 +70,8 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-26 09:23  e534d06 grade ECO 3     sign-off     +47.5   0        +4.9   0         0    11,706   eco3_epoch_restart
 12-26 10:10  e534d06 ECO 3           sign-off     +49.1   0        +7.9   0         0    11,610   eco3_epoch_restart
 12-26 12:03  e534d06 2 MB ECO 3      sign-off     +120.4  0        +5.5   0         0    14,810   eco3_epoch_restart
+12-27 05:26  267bdac grade ECO 3     parasitics   --      --       --     --        --   --       eco4_clock_slew
+12-27 06:19  1fa2ed8 grade ECO 4     sign-off     +47.5   0        +5.1   0         0    11,706   eco4_clock_slew
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run

@@ -44,6 +44,21 @@ giglio_llc_1ghz_eco3,setup_slack_ns,0.047465
 giglio_llc_1ghz_eco3,synth_cells,47506
 giglio_llc_1ghz_eco3,timed_endpoints,77574
 giglio_llc_1ghz_eco3,wire_length_um,1.03432e+06
+giglio_llc_1ghz_eco4,bench_bank_latency_clk,8
+giglio_llc_1ghz_eco4,bench_lookups_per_clk,0.75
+giglio_llc_1ghz_eco4,cell_area_um2,11705.8
+giglio_llc_1ghz_eco4,core_area_um2,99034.6
+giglio_llc_1ghz_eco4,die_area_um2,101829
+giglio_llc_1ghz_eco4,excepted_endpoints,4
+giglio_llc_1ghz_eco4,exceptions,5
+giglio_llc_1ghz_eco4,hold_slack_ns,0.005125
+giglio_llc_1ghz_eco4,max_delays_ns,8
+giglio_llc_1ghz_eco4,period_ns,1
+giglio_llc_1ghz_eco4,power_mw,87.8006
+giglio_llc_1ghz_eco4,setup_slack_ns,0.047465
+giglio_llc_1ghz_eco4,synth_cells,47506
+giglio_llc_1ghz_eco4,timed_endpoints,77574
+giglio_llc_1ghz_eco4,wire_length_um,1.03432e+06
 giglio_llc_2m,bench_bank_latency_clk,8
 giglio_llc_2m,bench_lookups_per_clk,0.75
 giglio_llc_2m,cell_area_um2,14809.8
