@@ -148,11 +148,27 @@ grade, ECO 3             18 of 20    61.0, 51.0 ps  ``clkbuf_leaf_159_clk/A``; c
 Each of the first two also had its 16 bad inputs fail as they should. Without via
 resistance the block's and the derivative's release 1.5 records read 47.2 and 52.6 ps.
 
+Fresh clone and CI
+------------------
+
+A fresh clone of ``b0bd585`` with an empty build folder rebuilt the grade's layouts with
+``THREADS=8`` (``make grade-layout`` and ``grade-eco4-layout``, 08:17:51 to 08:31:01):
+the stage swapped the same buffer with the same log lines, and the release 1.3, 1.5 and
+1.6 sums of the grade matched::
+
+    build/1ghz/flow/final/giglio_llc.def: OK
+    build/1ghz_eco3/flow/final/giglio_llc.def: OK
+    build/1ghz_eco4/flow/final/giglio_llc.def: OK
+
+``.ci/run`` in another fresh clone of ``b0bd585`` with an empty HOME, beside that
+rebuild: 16 passed and 0 failed (08:17:51 to 08:43:27), the new step ``ci-1ghz-eco4``
+among them.
+
 Not run or not met
 ------------------
 
-- No ``make signoff`` of release 1.6 from a fresh clone has run, and the ECO 4 layout
-  was not rebuilt from a fresh clone.
+- No ``make signoff`` of release 1.6 from a fresh clone has run; a fresh clone rebuilt
+  the grade's three layouts byte for byte.
 - The ECO 3 layout of the grade (release 1.5) and the grade's release 1.3 layout keep
   the miss, 61.0 ps at ``clkbuf_leaf_159_clk/A``; neither is signed off again.
 - The derivative's ECO 3 layout passes by 0.1 ps (59.9 ps at ``clkbuf_leaf_206_clk/A``),
