@@ -164,11 +164,24 @@ the stage swapped the same buffer with the same log lines, and the release 1.3, 
 rebuild: 16 passed and 0 failed (08:17:51 to 08:43:27), the new step ``ci-1ghz-eco4``
 among them.
 
+In the clone that rebuilt the layouts, ``make grade-eco4-signoff THREADS=8
+ECO4_SIGNOFF_THREADS=8`` (08:31:10 to 10:15; sign-off 08:45:52 to 09:59:06, alone) built
+the ECO 4 views and signed the layout off with the record check comparing the figures
+with the record run's rows::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS giglio_llc_1ghz_eco4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the same figures line as the record run, then the own checks (20 of 20), their 17
+bad inputs and the stage's bad input, all as they should, exit status 0. That stream
+peaked at 26,165 MiB at eight threads (``runs/memory_by_stream.sh``).
+
 Not run or not met
 ------------------
 
-- No ``make signoff`` of release 1.6 from a fresh clone has run; a fresh clone rebuilt
-  the grade's three layouts byte for byte.
+- No ``make signoff`` of release 1.6 from a fresh clone has run. In a fresh clone the
+  grade's three layouts were rebuilt byte for byte and ``make grade-eco4-signoff``
+  passed; the block's and the derivative's ECO 3 sign-off were not run again.
 - The ECO 3 layout of the grade (release 1.5) and the grade's release 1.3 layout keep
   the miss, 61.0 ps at ``clkbuf_leaf_159_clk/A``; neither is signed off again.
 - The derivative's ECO 3 layout passes by 0.1 ps (59.9 ps at ``clkbuf_leaf_206_clk/A``),

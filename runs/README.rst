@@ -72,6 +72,7 @@ Time (UTC)   Netlist / flow          Stage        WNS     TNS      Hold   Overfl
 12-26 12:03  e534d06 2 MB ECO 3      sign-off     +120.4  0        +5.5   0         0    14,810   eco3_epoch_restart
 12-27 05:26  267bdac grade ECO 3     parasitics   --      --       --     --        --   --       eco4_clock_slew
 12-27 06:19  1fa2ed8 grade ECO 4     sign-off     +47.5   0        +5.1   0         0    11,706   eco4_clock_slew
+12-27 08:45  b0bd585 ECO 4, fresh    sign-off     +47.5   0        +5.1   0         0    11,706   eco4_clock_slew
 ===========  ======================  ===========  ======  =======  =====  ========  ===  =======  ===============================
 
 Overflow 0 means that global route left no edge without a free track; on the 01:05 run
